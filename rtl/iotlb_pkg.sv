@@ -17,7 +17,7 @@ package iotlb_pkg;
 
   // scan chains
   localparam int SLICE_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 14;
+  localparam int TOP_SCAN_CHAINS = 20;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + SLICES * SLICE_SCAN_CHAINS;
 
   // field widths
