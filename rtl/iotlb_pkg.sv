@@ -11,8 +11,8 @@ package iotlb_pkg;
   localparam int CTX_WAYS = 4;
   localparam int CTX_IDS = 32;
   localparam int MISSQ_ENTRIES = 8;
-  localparam int SLICE_REQ_CREDITS = 3;
-  localparam int SLICE_RSP_CREDITS = 3;
+  localparam int SLICE_REQ_CREDITS = 4;
+  localparam int SLICE_RSP_CREDITS = 4;
   localparam int SLICE_WALK_CREDITS = 2;
 
   // scan chains

@@ -35,6 +35,7 @@ module iotlb_req_xbar
   localparam int ENTRIES = PORTS * DEPTH;
   localparam int SOURCES = PORTS + 1;
   localparam int OP_SOURCE = PORTS;
+  localparam int CREDIT_W = $clog2(SLICE_REQ_CREDITS + 1);
 
   // window entries, indexed port * DEPTH + place
   logic [ENTRIES-1:0]     entry_valid;
@@ -62,7 +63,7 @@ module iotlb_req_xbar
   logic [SLICE_W-1:0]     stage_slice [PORTS];
 
   // arbitration per slice
-  logic [1:0]             credit_count [SLICES];
+  logic [CREDIT_W-1:0]    credit_count [SLICES];
   logic [SLICES-1:0]      credit_q;
   logic [SOURCES-1:0]     requests [SLICES];
   logic [SOURCES-1:0]     priority_mask [SLICES];
@@ -114,7 +115,9 @@ module iotlb_req_xbar
         end
       end
       requests[slice][OP_SOURCE] = op_valid && op_slice == SLICE_W'(slice);
-      if (credit_count[slice] == '0) begin
+
+      // A registered credit is spent at once. credit_q is a flop, so the grant path gets no deeper.
+      if (credit_count[slice] == '0 && !credit_q[slice]) begin
         requests[slice] = '0;
       end
     end
@@ -246,13 +249,13 @@ module iotlb_req_xbar
     if (!rst_n) begin
       credit_q <= '0;
       for (int slice = 0; slice < SLICES; slice++) begin
-        credit_count[slice] <= 2'(SLICE_REQ_CREDITS);
+        credit_count[slice] <= CREDIT_W'(SLICE_REQ_CREDITS);
         priority_mask[slice] <= '0;
       end
     end else begin
       credit_q <= slice_req_credit;
       for (int slice = 0; slice < SLICES; slice++) begin
-        credit_count[slice] <= credit_count[slice] - 2'(slice_req_valid[slice]) + 2'(credit_q[slice]);
+        credit_count[slice] <= credit_count[slice] - CREDIT_W'(slice_req_valid[slice]) + CREDIT_W'(credit_q[slice]);
         if (slice_req_valid[slice]) begin
           priority_mask[slice] <= ~(grant[slice] | (grant[slice] - 1'b1));
         end

@@ -20,7 +20,8 @@ module iotlb_rsp_xbar
 
   localparam int DEPTH = SLICE_RSP_CREDITS;
   localparam int ENTRIES = SLICES * DEPTH;
-  localparam int SEQ_W = 5;
+  localparam int SEQ_W = $clog2(ENTRIES);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
 
   // landing entries, indexed slice * DEPTH + place
   logic [ENTRIES-1:0]     entry_valid;
@@ -46,8 +47,8 @@ module iotlb_rsp_xbar
   logic [PORTS-1:0]       port_load;
   logic [RSP_W-1:0]       port_word [PORTS];
   logic [PORTS-1:0]       head_in [SLICES];
-  logic [1:0]             credit_owed [SLICES];
-  logic [2:0]             credit_total [SLICES];
+  logic [COUNT_W-1:0]     credit_owed [SLICES];
+  logic [COUNT_W-1:0]     credit_total [SLICES];
 
   // write each arriving response into the lowest free place of its slice
   always_comb begin
@@ -119,9 +120,9 @@ module iotlb_rsp_xbar
       for (int port = 0; port < PORTS; port++) begin
         head_in[slice][port] = |head_of[port][slice*DEPTH +: DEPTH];
       end
-      credit_total[slice] = 3'(credit_owed[slice]);
+      credit_total[slice] = credit_owed[slice];
       for (int port = 0; port < PORTS; port++) begin
-        credit_total[slice] = credit_total[slice] + 3'(head_in[slice][port] && port_free[port]);
+        credit_total[slice] = credit_total[slice] + COUNT_W'(head_in[slice][port] && port_free[port]);
       end
     end
   end
@@ -142,7 +143,7 @@ module iotlb_rsp_xbar
       entry_valid <= (entry_valid & ~take) | write;
       for (int slice = 0; slice < SLICES; slice++) begin
         slice_rsp_credit[slice] <= credit_total[slice] != '0;
-        credit_owed[slice] <= (credit_total[slice] != '0) ? 2'(credit_total[slice] - 3'd1) : 2'd0;
+        credit_owed[slice] <= (credit_total[slice] != '0) ? credit_total[slice] - COUNT_W'(1) : '0;
       end
       for (int port = 0; port < PORTS; port++) begin
         next_arrival[port] <= next_arrival[port] + SEQ_W'(arrivals[port]);

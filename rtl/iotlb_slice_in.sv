@@ -51,7 +51,7 @@ module iotlb_slice_in
   output logic                busy
 );
 
-  // The input register is the third queue place, so it holds its request while the queue is full.
+  // The input register is the last queue place, so it holds its request while the queue is full.
   localparam int DEPTH = SLICE_REQ_CREDITS - 1;
 
   logic              input_valid;

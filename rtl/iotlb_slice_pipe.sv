@@ -82,7 +82,8 @@ module iotlb_slice_pipe
   localparam int DATA_PERM_LSB = PPN_W;
   localparam int DATA_ATTR_LSB = PPN_W + PERM_W;
   localparam int DATA_USED_W = PPN_W + PERM_W + ATTR_W;
-  localparam logic [1:0] CREDITS = 2'(SLICE_RSP_CREDITS);
+  localparam int CREDIT_W = $clog2(SLICE_RSP_CREDITS + 1);
+  localparam logic [CREDIT_W-1:0] CREDITS = CREDIT_W'(SLICE_RSP_CREDITS);
 
   logic                issue_any;
   logic [WORD_W-1:0]   tag_write_word;
@@ -150,7 +151,7 @@ module iotlb_slice_pipe
   logic [WAYS-1:0]     invalid_ways;
   logic [WAYS-1:0]     first_invalid;
 
-  logic [1:0]          free_credits;
+  logic [CREDIT_W-1:0] free_credits;
   logic                rsp_credit_in;
   logic                answer_go;
   logic                response_load;
@@ -390,9 +391,13 @@ module iotlb_slice_pipe
   end
 
   // Keep one credit for a waiting answer, so that back-to-back lookups cannot starve the miss queue.
-  assign response_credit_ok = (free_credits >= 2'd2) | ((free_credits == 2'd1) & !answer_valid);
+  // A returned credit is spent in the cycle it reaches rsp_credit_in, which is a flop, so the slot
+  // arbiter path gets no deeper.
+  assign response_credit_ok = (free_credits >= CREDIT_W'(2))
+                            | ((free_credits == CREDIT_W'(1)) & (rsp_credit_in | !answer_valid))
+                            | ((free_credits == '0) & rsp_credit_in & !answer_valid);
   assign lookups_in_flight = {1'b0, e3_lookup} + {1'b0, e4_lookup};
-  assign answer_go = answer_valid & !lookup_hit & (free_credits != 2'd0);
+  assign answer_go = answer_valid & !lookup_hit & ((free_credits != '0) | rsp_credit_in);
   assign answer_taken = answer_go;
 
   // count landing buffer credits not reserved by a lookup
@@ -402,7 +407,7 @@ module iotlb_slice_pipe
       free_credits <= CREDITS;
     end else begin
       rsp_credit_in <= rsp_credit;
-      free_credits <= free_credits + {1'b0, rsp_credit_in} + {1'b0, lookup_miss} - {1'b0, issue_lookup} - {1'b0, answer_go};
+      free_credits <= free_credits + CREDIT_W'(rsp_credit_in) + CREDIT_W'(lookup_miss) - CREDIT_W'(issue_lookup) - CREDIT_W'(answer_go);
     end
   end
 
