@@ -1,0 +1,9 @@
+# Layout picture
+
+foreach lef $::env(KIT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# leave out the supply nets, which cover the cells
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

@@ -1,0 +1,18 @@
+# Hand-off views for the top level
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/../kit.tcl
+read_stage $::env(STAGE_INPUT)
+estimate_parasitics -placement
+
+# One corner is loaded in each session, so every model takes its own corner's clock-to-output.
+set output $::env(STAGE_OUTPUT)
+switch -- [file extension $output] {
+  .lib {
+    write_timing_model -library_name [file rootname [file tail $output]] -cell_name $design $output
+  }
+  .lef {
+    write_abstract_lef -bloat_occupied_layers $output
+  }
+}

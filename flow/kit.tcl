@@ -1,0 +1,62 @@
+# Kit views and stage databases
+
+proc read_kit {} {
+  foreach lef $::env(KIT_LEFS) {
+    read_lef $lef
+  }
+  read_kit_libraries
+}
+
+proc read_kit_libraries {} {
+  foreach lib $::env(KIT_LIBS) {
+    read_liberty $lib
+  }
+}
+
+# Read the constraints, counting every name in them that matches nothing.
+set unmatched_constraints {}
+proc read_constraints {file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename $query ::counted_$query
+    proc $query {args} [string map [list QUERY $query] {
+      set found [uplevel 1 [list ::counted_QUERY {*}$args]]
+      if {![llength $found] && "-of_objects" ni $args} {
+        lappend ::unmatched_constraints "QUERY $args"
+      }
+      return $found
+    }]
+  }
+  read_sdc $file
+  foreach query $queries {
+    rename $query {}
+    rename ::counted_$query $query
+  }
+}
+
+# Load the previous stage's database with the corner's timing.
+proc read_stage {database} {
+  read_db $database
+  read_kit_libraries
+  read_constraints $::env(SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_stage {name} {
+  write_db $::env(STAGE_DIR)/$name.odb
+  write_def $::env(STAGE_DIR)/$name.def
+}
+
+proc report_timing_summary {name} {
+  set report $::env(STAGE_DIR)/reports/$name.timing.rpt
+  file mkdir [file dirname $report]
+  report_worst_slack -max -digits 1 > $report
+  report_tns -max -digits 1 >> $report
+  report_worst_slack -min -digits 1 >> $report
+  report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 >> $report
+  puts [format "timing: %s setup %.1f ps, TNS %.1f ps, hold %.1f ps" $name \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}

@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is a layout run that decided something; its record is the file named in the first column.
+Timing is at SS (0.63 V, 100 C) with 5% derates, 35 ps setup and 8 ps hold uncertainty. Figures
+that rest on the SRAM's typical-only view are estimates.
+
+============================  =======  ================  ===========  ==========  ==========  ==========  =====  ===========
+Record                        Level    Stage reached     WNS (ps)     TNS (ps)    Hold (ps)   Overflow    DRC    Area (um2)
+============================  =======  ================  ===========  ==========  ==========  ==========  =====  ===========
+slice_floorplan_row           slice    floorplan         not timed    not timed   not timed   not routed  n/a    core 15,678
+slice_ci_grid_check           slice    global place      +134.9       0           +13.5       not routed  n/a    8,186
+slice_early_signoff           slice    detailed place    +114.9       0           +39.7       not routed  n/a    8,221
+slice_place_density           slice    detailed place    +23 to +116  0           n/a         0 (grt)     n/a    8,221
+slice_first_placement         slice    detailed place    +114.9       0           +39.7       0 (grt)     n/a    8,221
+slice_ways_five               slice    detailed place    +109.6       0           +38.1       0 (grt)     n/a    9,991
+slice_rtl_update              slice    detailed place    +40.4        0           +40.2       0 (grt)     n/a    8,260
+top_place_channels            top      global route      +51.4        0           +5.7        58          n/a    not kept
+top_place_pin_straps          top      global route      +30.1        0           +5.0        7           n/a    not kept
+top_grid_drop                 top      global route      -11.9        -30         +6.4        12          n/a    5,666
+top_spine                     top      global route      -35 to +4    -270 to 0   n/a         10 to 1     n/a    5,627 to 5,666
+top_spine_ends                top      global route      -25.7        -43         +9.3        7           n/a    5,782
+============================  =======  ================  ===========  ==========  ==========  ==========  =====  ===========
