@@ -525,4 +525,12 @@ module iotlb_ctx
     end
   end
 
+  // A slice clears its sweep state for an ID only while it sees the mask low, so the mask
+  // must stay low for at least two cycles after a release before the ID can flush again.
+  for (genvar id = 0; id < CTX_IDS; id++) begin : g_mask_low
+    mask_low_after_release : assert property (
+      @(posedge clk) disable iff (!rst_n) $fell(flush_mask[id]) |=> !flush_mask[id]
+    );
+  end
+
 endmodule
