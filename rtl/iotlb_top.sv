@@ -81,6 +81,8 @@ module iotlb_top
   logic [PORTS-1:0]           port_req_ready;
   logic [REQ_W-1:0]           port_req_data [PORTS];
   logic [PORTS-1:0]           port_rsp_valid;
+  logic                       walker_req_valid;
+  logic                       completion_valid;
   logic [PORTS-1:0]           port_rsp_ready;
   logic [PORTS*RSP_W-1:0]     port_rsp_data;
 
@@ -195,10 +197,14 @@ module iotlb_top
   assign tr1_req_ready = port_req_ready[1];
   assign tr2_req_ready = port_req_ready[2];
   assign tr3_req_ready = port_req_ready[3];
-  assign tr0_rsp_valid = port_rsp_valid[0];
-  assign tr1_rsp_valid = port_rsp_valid[1];
-  assign tr2_rsp_valid = port_rsp_valid[2];
-  assign tr3_rsp_valid = port_rsp_valid[3];
+  // Gate every valid output with the synchronizer output, which asserts at once, so that no
+  // transfer completes on the edges where the registered reset copies have not yet acted.
+  assign tr0_rsp_valid = port_rsp_valid[0] && core_rst_n;
+  assign tr1_rsp_valid = port_rsp_valid[1] && core_rst_n;
+  assign tr2_rsp_valid = port_rsp_valid[2] && core_rst_n;
+  assign tr3_rsp_valid = port_rsp_valid[3] && core_rst_n;
+  assign ptw_req_valid = walker_req_valid && core_rst_n;
+  assign inv_cpl_valid = completion_valid && core_rst_n;
   assign tr0_rsp_data = port_rsp_data[0*RSP_W +: RSP_W];
   assign tr1_rsp_data = port_rsp_data[1*RSP_W +: RSP_W];
   assign tr2_rsp_data = port_rsp_data[2*RSP_W +: RSP_W];
@@ -305,7 +311,7 @@ module iotlb_top
     .scan_en        (scan_en),
     .ptw_link_req   (ptw_link_req),
     .ptw_link_ack   (ptw_link_ack),
-    .ptw_req_valid  (ptw_req_valid),
+    .ptw_req_valid  (walker_req_valid),
     .ptw_req_data   (ptw_req_data),
     .ptw_req_credit (ptw_req_credit),
     .ptw_fill_valid (ptw_fill_valid),
@@ -329,7 +335,7 @@ module iotlb_top
     .inv_req_valid (inv_req_valid),
     .inv_req_ready (inv_req_ready),
     .inv_req_data  (inv_req_data),
-    .inv_cpl_valid (inv_cpl_valid),
+    .inv_cpl_valid (completion_valid),
     .open_next     (open_next),
     .accepted      (accepted),
     .delivered     (delivered),
@@ -396,7 +402,7 @@ module iotlb_top
     .rsp_fire            (port_rsp_valid & port_rsp_ready),
     .rsp_status          (rsp_status),
     .rsp_tag             (rsp_tag),
-    .inv_cpl             (inv_cpl_valid),
+    .inv_cpl             (completion_valid),
     .status_active_ids   (active_count),
     .status_flushing_ids (flushing_count),
     .status_link_up      (link_up),
