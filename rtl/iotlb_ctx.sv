@@ -92,9 +92,16 @@ module iotlb_ctx
   logic [ENTRIES-1:0]    touched_q;
 
   // binding
+  logic [ENTRIES-1:0]    pending;
+  logic [ENTRIES-1:0]    in_flight;
   logic [ENTRIES-1:0]    waiting;
   logic [ENTRIES-1:0]    bind_mask;
   logic [ENTRIES-1:0]    bind_upper;
+  logic                  upper_any;
+  logic [ENTRIES-1:0]    upper_below;
+  logic [ENTRIES-1:0]    pending_below;
+  logic [ENTRIES-1:0]    pick_above;
+  logic [CTX_IDS-1:0]    free_below;
   logic [ENTRIES-1:0]    pick_entry;
   logic [CTX_IDS-1:0]    pick_id;
   logic                  pick_fire;
@@ -123,6 +130,28 @@ module iotlb_ctx
   logic [CTX_IDS-1:0]    retire_id;
   logic [5:0]            active_total;
   logic [5:0]            flushing_total;
+
+  // flag every bit that has a set bit below it
+  function automatic logic [ENTRIES-1:0] bits_below(input logic [ENTRIES-1:0] bits);
+    logic [CTX_SETS-1:0] set_any;
+    logic [CTX_SETS-1:0] set_below;
+    set_any = '0;
+    for (int set = 0; set < CTX_SETS; set++) begin
+      set_any[set] = |bits[set*CTX_WAYS +: CTX_WAYS];
+    end
+    set_below = '0;
+    for (int set = 1; set < CTX_SETS; set++) begin
+      set_below[set] = set_below[set-1] | set_any[set-1];
+    end
+    for (int set = 0; set < CTX_SETS; set++) begin
+      for (int way = 0; way < CTX_WAYS; way++) begin
+        bits_below[set*CTX_WAYS + way] = set_below[set];
+        for (int lower = 0; lower < way; lower++) begin
+          bits_below[set*CTX_WAYS + way] = bits_below[set*CTX_WAYS + way] | bits[set*CTX_WAYS + lower];
+        end
+      end
+    end
+  endfunction
 
   // Port 0 also looks up the PASID of an invalidation, which its input register
   // holds once every port has drained.
@@ -245,12 +274,26 @@ module iotlb_ctx
   // Pick one waiting entry and one free ID per cycle, and bind them on the next
   // edge. The pair in flight is left out of the next pick.
   always_comb begin
-    waiting = entry_valid & entry_pending & ~(pick_valid ? pick_entry_q : '0);
+    pending = entry_valid & entry_pending;
+    in_flight = pick_valid ? pick_entry_q : '0;
+    waiting = pending & ~in_flight;
     id_free = ~(id_active | id_flushing | (pick_valid ? pick_id_q : '0));
-    bind_upper = waiting & bind_mask;
-    pick_entry = (bind_upper != '0) ? (bind_upper & (~bind_upper + 1'b1)) : (waiting & (~waiting + 1'b1));
-    pick_id = id_free & (~id_free + 1'b1);
     pick_fire = |waiting && |id_free;
+  end
+
+  // The entry in flight always lies below the round-robin mask, so only the
+  // unmasked pick needs to leave it out. The picks and the next mask come from
+  // ORs of the bits below, by set and then across sets, to avoid the carry
+  // chains of an increment and a decrement on this loop.
+  always_comb begin
+    bind_upper = pending & bind_mask;
+    upper_any = |bind_upper;
+    upper_below = bits_below(bind_upper);
+    pending_below = bits_below(pending);
+    free_below = bits_below(id_free);
+    pick_entry = upper_any ? (bind_upper & ~upper_below) : (pending & ~pending_below & ~in_flight);
+    pick_above = upper_any ? upper_below : pending_below;
+    pick_id = id_free & ~free_below;
   end
 
   // bind the picked pair
@@ -473,7 +516,7 @@ module iotlb_ctx
       bind_valid <= pick_valid;
       pick_valid <= pick_fire;
       if (pick_fire) begin
-        bind_mask <= ~(pick_entry | (pick_entry - 1'b1));
+        bind_mask <= pick_above;
       end
       if (alloc_fire) begin
         alloc_mask <= ~(alloc_winner | (alloc_winner - 1'b1));
@@ -525,11 +568,12 @@ module iotlb_ctx
     end
   end
 
-  // A slice clears its sweep state for an ID only while it sees the mask low, so the mask
-  // must stay low for at least two cycles after a release before the ID can flush again.
+  // A slice clears its sweep state for an ID only while it sees the mask low, so a mask bit
+  // that rises must have been low for the four cycles before.
   for (genvar id = 0; id < CTX_IDS; id++) begin : g_mask_low
-    mask_low_after_release : assert property (
-      @(posedge clk) disable iff (!rst_n) $fell(flush_mask[id]) |=> !flush_mask[id]
+    mask_low_before_flush : assert property (
+      @(posedge clk) disable iff (!rst_n)
+      flush_mask[id] && !$past(flush_mask[id]) |-> !$past(flush_mask[id], 2) && !$past(flush_mask[id], 3) && !$past(flush_mask[id], 4)
     );
   end
 

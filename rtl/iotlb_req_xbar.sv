@@ -81,14 +81,17 @@ module iotlb_req_xbar
     end
   end
 
-  // An entry may leave when its ID is known and no older entry of its port waits for the same slice.
+  // An entry may leave when its ID is known and no older entry of its port with a known ID waits
+  // for the same slice. An older entry still waiting for its ID never blocks, because the ID it
+  // waits for can be one that only the younger entry's departure lets the top release.
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       for (int place = 0; place < DEPTH; place++) begin
         logic other_older;
         other_older = (place == 0) ? second_older[port] : !second_older[port];
         eligible[port*DEPTH+place] = entry_valid[port*DEPTH+place] && entry_bound[port*DEPTH+place]
-                                     && !(entry_valid[port*DEPTH+1-place] && other_older
+                                     && !(entry_valid[port*DEPTH+1-place] && entry_bound[port*DEPTH+1-place]
+                                          && other_older
                                           && entry_slice[port*DEPTH+1-place] == entry_slice[port*DEPTH+place]);
       end
     end
