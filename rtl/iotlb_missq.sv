@@ -19,6 +19,11 @@ module iotlb_missq
   input  logic [TAG_W-1:0]         miss_tag,
   output logic [FREE_W-1:0]        free_count,
 
+  input  logic                     compare_valid,
+  input  logic [CTX_W-1:0]         compare_ctx,
+  input  logic [VPN_W-1:0]         compare_vpn,
+  input  logic [ACCESS_W-1:0]      compare_access,
+
   output logic                     walk_valid,
   output logic [SWALK_W-1:0]       walk_data,
   input  logic                     walk_credit,
@@ -95,6 +100,13 @@ module iotlb_missq
   logic                 fill_accept;
   logic [ENTRIES-1:0]   fill_capture;
 
+  logic                 compare_clock;
+  logic                 allocated_page_equal;
+  logic                 allocated_access_equal;
+  logic [ENTRIES-1:0]   page_equal_next;
+  logic [ENTRIES-1:0]   access_equal_next;
+  logic [ENTRIES-1:0]   page_equal;
+  logic [ENTRIES-1:0]   access_equal;
   logic [ENTRIES-1:0]   page_match;
   logic [ENTRIES-1:0]   merge_match;
   logic [ENTRIES-1:0]   range_match;
@@ -114,6 +126,11 @@ module iotlb_missq
   logic [ENTRY_W-1:0]   answer_index;
   logic [PAYLOAD_W-1:0] answer_payload;
   logic                 answer_fault;
+  logic [SRSP_W-1:0]    answer_word;
+  logic                 answer_load;
+  logic                 answer_clock;
+  logic [ENTRY_W-1:0]   answer_entry;
+  logic [ENTRIES-1:0]   answer_staged;
 
   logic [ENTRIES-1:0]   walk_waiting;
   logic [ENTRIES-1:0]   walk_select;
@@ -194,7 +211,29 @@ module iotlb_missq
     end
   end
 
-  // compare the stage 4 operation and the active range with every entry
+  // Compare the stage 3 operation with every entry a cycle early, so the stage 4 merge starts from flops.
+  // An entry that the stage 4 miss allocates at this edge is compared with that miss instead.
+  assign allocated_page_equal = (miss_ctx == compare_ctx) & (miss_vpn == compare_vpn);
+  assign allocated_access_equal = miss_access == compare_access;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : entry_compare_early
+    assign page_equal_next[entry] = allocate[entry] ? allocated_page_equal : (entry_ctx[entry] == compare_ctx) & (entry_vpn[entry] == compare_vpn);
+    assign access_equal_next[entry] = allocate[entry] ? allocated_access_equal : entry_access[entry] == compare_access;
+  end
+
+  iotlb_clock_gate u_compare_gate (
+    .clk(clk),
+    .enable(compare_valid | reset),
+    .test_enable(scan_en),
+    .gated_clk(compare_clock)
+  );
+
+  always_ff @(posedge compare_clock) begin
+    page_equal <= page_equal_next;
+    access_equal <= access_equal_next;
+  end
+
+  // match the stage 4 operation and the active range with every entry
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : entry_compare
     logic in_range;
 
@@ -205,8 +244,8 @@ module iotlb_missq
       .in_range(in_range)
     );
 
-    assign page_match[entry] = entry_valid[entry] & (entry_ctx[entry] == miss_ctx) & (entry_vpn[entry] == miss_vpn);
-    assign merge_match[entry] = page_match[entry] & !entry_merged[entry] & !entry_closed[entry] & (entry_access[entry] == miss_access);
+    assign page_match[entry] = entry_valid[entry] & page_equal[entry];
+    assign merge_match[entry] = page_match[entry] & !entry_merged[entry] & !entry_closed[entry] & access_equal[entry];
     assign range_match[entry] = range_active & entry_valid[entry] & (entry_ctx[entry] == range_ctx) & in_range;
   end
 
@@ -281,23 +320,54 @@ module iotlb_missq
     assign entry_payload[entry] = payload_q;
   end
 
-  // answer filled entries, one per cycle
+  // choose the next filled entry to answer
   assign answer_waiting = entry_valid & entry_filled & ~entry_answered;
-  assign answer_valid = |answer_waiting;
   assign answer_select = round_robin(answer_waiting, answer_last);
   assign answer_index = encode(answer_select);
   assign answer_payload = entry_payload[answer_index];
   assign answer_fault = answer_payload[SFILL_FAULT_BIT];
 
   always_comb begin
-    answer_data = '0;
-    answer_data[SRSP_PORT_LSB +: PORT_W] = entry_port[answer_index];
-    answer_data[RSP_TAG_LSB +: TAG_W] = entry_tag[answer_index];
+    answer_word = '0;
+    answer_word[SRSP_PORT_LSB +: PORT_W] = entry_port[answer_index];
+    answer_word[RSP_TAG_LSB +: TAG_W] = entry_tag[answer_index];
     if (answer_fault) begin
-      answer_data[RSP_STATUS_LSB +: STATUS_W] = STATUS_FAULT;
+      answer_word[RSP_STATUS_LSB +: STATUS_W] = STATUS_FAULT;
     end else begin
-      answer_data[RSP_STATUS_LSB +: STATUS_W] = STATUS_FILL;
-      answer_data[RSP_SIZE_LSB +: PPN_W + PERM_W + ATTR_W + SIZE_W] = answer_payload[PPN_W + PERM_W + ATTR_W + SIZE_W - 1:0];
+      answer_word[RSP_STATUS_LSB +: STATUS_W] = STATUS_FILL;
+      answer_word[RSP_SIZE_LSB +: PPN_W + PERM_W + ATTR_W + SIZE_W] = answer_payload[PPN_W + PERM_W + ATTR_W + SIZE_W - 1:0];
+    end
+  end
+
+  // Stage the answer a cycle ahead so that the response register sees only flops from this side.
+  // The entry counts as answered once staged, and it is not retired while its answer is held here.
+  assign answer_load = (|answer_waiting) & (!answer_valid | answer_taken);
+
+  iotlb_clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(answer_load | reset),
+    .test_enable(scan_en),
+    .gated_clk(answer_clock)
+  );
+
+  always_ff @(posedge answer_clock) begin
+    answer_data <= answer_word;
+    answer_entry <= answer_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      answer_valid <= 1'b0;
+    end else if (answer_load) begin
+      answer_valid <= 1'b1;
+    end else if (answer_taken) begin
+      answer_valid <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      answer_staged[entry] = answer_valid & (answer_entry == ENTRY_W'(entry));
     end
   end
 
@@ -336,7 +406,7 @@ module iotlb_missq
       answer_last <= '0;
       walk_last <= '0;
     end else begin
-      if (answer_taken) begin
+      if (answer_load) begin
         answer_last <= answer_index;
       end
       if (walk_send) begin
@@ -434,7 +504,7 @@ module iotlb_missq
   // before the write joins it instead of walking the page again.
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      retire[entry] = entry_valid[entry] & entry_answered[entry] & (entry_merged[entry] | (entry_installed[entry] & (entry_window[entry] == 2'd0)));
+      retire[entry] = entry_valid[entry] & entry_answered[entry] & !answer_staged[entry] & (entry_merged[entry] | (entry_installed[entry] & (entry_window[entry] == 2'd0)));
     end
   end
 
@@ -470,7 +540,7 @@ module iotlb_missq
         if (mark[entry]) begin
           entry_closed[entry] <= 1'b1;
         end
-        if (answer_taken && answer_select[entry]) begin
+        if (answer_load && answer_select[entry]) begin
           entry_answered[entry] <= 1'b1;
         end
         if (install_finish[entry] || install_skip[entry]) begin

@@ -118,6 +118,10 @@ module iotlb_slice
   logic [ACCESS_W-1:0] miss_access;
   logic [PORT_W-1:0]   miss_port;
   logic [TAG_W-1:0]    miss_tag;
+  logic                compare_valid;
+  logic [CTX_W-1:0]    compare_ctx;
+  logic [VPN_W-1:0]    compare_vpn;
+  logic [ACCESS_W-1:0] compare_access;
 
   logic                answer_valid;
   logic [SRSP_W-1:0]   answer_data;
@@ -235,6 +239,10 @@ module iotlb_slice
     .miss_access(miss_access),
     .miss_port(miss_port),
     .miss_tag(miss_tag),
+    .compare_valid(compare_valid),
+    .compare_ctx(compare_ctx),
+    .compare_vpn(compare_vpn),
+    .compare_access(compare_access),
     .victim_valid(victim_valid),
     .victim_way(victim_way),
     .entry_closed(entry_closed),
@@ -279,6 +287,10 @@ module iotlb_slice
     .miss_port(miss_port),
     .miss_tag(miss_tag),
     .free_count(missq_free),
+    .compare_valid(compare_valid),
+    .compare_ctx(compare_ctx),
+    .compare_vpn(compare_vpn),
+    .compare_access(compare_access),
     .walk_valid(walk_valid),
     .walk_data(walk_data),
     .walk_credit(walk_credit),

@@ -54,6 +54,10 @@ module iotlb_slice_pipe
   output logic [ACCESS_W-1:0] miss_access,
   output logic [PORT_W-1:0]   miss_port,
   output logic [TAG_W-1:0]    miss_tag,
+  output logic                compare_valid,
+  output logic [CTX_W-1:0]    compare_ctx,
+  output logic [VPN_W-1:0]    compare_vpn,
+  output logic [ACCESS_W-1:0] compare_access,
   output logic                victim_valid,
   output logic [WAYS-1:0]     victim_way,
   input  logic [MISSQ_ENTRIES-1:0] entry_closed,
@@ -328,6 +332,12 @@ module iotlb_slice_pipe
   assign miss_access = e4_access;
   assign miss_port = e4_port;
   assign miss_tag = e4_tag;
+
+  // hand the stage 3 operation to the miss queue for its early compare
+  assign compare_valid = e3_lookup | e3_invalidate;
+  assign compare_ctx = e3_ctx;
+  assign compare_vpn = e3_vpn;
+  assign compare_access = e3_access;
 
   // Check the entry again as the valid bit is written, because a clear or an invalidate can
   // mark it after the install was granted. The macro word is already overwritten, so the way is cleared.
