@@ -237,14 +237,16 @@ arbiter gives it to the first of these that has work:
 The sweep therefore gets at least one slot in four, and a miss never needs a
 replay. One install runs at a time, and only an owed sweep slot can come
 between its read and write slots. The sweep clears only valid bits, so the
-way that the read chose stays the right one. A page invalidate needs neither miss-queue room nor a credit. Answers
-leave the slice one per cycle through the E5 register, and pipeline hits go
-ahead of answers from the miss queue. Each lookup reserves a landing-buffer
+way that the read chose stays the right one. A page invalidate needs neither
+miss-queue room nor a credit. Answers leave the slice one per cycle through
+the E5 register, and pipeline hits go ahead of answers from the miss queue.
+The miss queue holds its next answer in a register of its own, loaded one
+cycle after the fill is recorded, so the E5 mux sees only flops. Each lookup reserves a landing-buffer
 credit when it takes its slot, so a hit never reaches E5 without one. An
 answer from the miss queue takes a credit only when one is free after those
 reservations, and a lookup is admitted only while a credit is free for it
-and, if an answer is waiting, one more is left for the answer, so a stream of
-hits cannot starve the miss queue. Free miss-queue entries are counted the
+and, if an answer is held in that register, one more is left for the answer,
+so a stream of hits cannot starve the miss queue. Free miss-queue entries are counted the
 same way against the lookups in E3 and E4.
 
 Permissions
@@ -295,8 +297,8 @@ installed. A fault is answered with status fault and zero PPN, permissions,
 attributes and page size. The primary and every entry merged into it get the
 same answer.
 
-A miss entry answers its requests, one per cycle, as soon as its fill has
-arrived, and it stays in the queue until its install has been written. A
+A miss entry answers its requests, one per cycle, from the cycle after its
+fill has arrived, and it stays in the queue until its install has been written. A
 clear, a page invalidate or a range sweep marks every entry still in the
 queue not to be installed, answered or not, and the write slot checks that
 mark. An install that comes after an invalidation's drain therefore cannot

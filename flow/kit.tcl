@@ -7,9 +7,20 @@ proc read_kit {} {
   read_kit_libraries
 }
 
+# A stage that repairs hold gets the fast corner's views too, in KIT_LIBS_FAST.
 proc read_kit_libraries {} {
+  if {![info exists ::env(KIT_LIBS_FAST)] || $::env(KIT_LIBS_FAST) eq ""} {
+    foreach lib $::env(KIT_LIBS) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners slow fast
   foreach lib $::env(KIT_LIBS) {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(KIT_LIBS_FAST) {
+    read_liberty -corner fast $lib
   }
 }
 

@@ -82,31 +82,60 @@ $(eval $(call layout_stage,$(SLICE_DIR),2_scan,$(SLICE_FLOW)/scan.tcl,$(SLICE_DI
 $(eval $(call layout_stage,$(SLICE_DIR),3_global_place,$(SLICE_FLOW)/global_place.tcl,$(SLICE_DIR)/2_scan.odb, \
   $(SLICE_COMMON) $(SLICE_FLOW)/stitch.tcl $(SLICE_FLOW)/checks.tcl))
 $(eval $(call layout_stage,$(SLICE_DIR),4_place,$(SLICE_FLOW)/place.tcl,$(SLICE_DIR)/3_global_place.odb,$(SLICE_COMMON)))
+$(eval $(call layout_stage,$(SLICE_DIR),5_cts,$(SLICE_FLOW)/cts.tcl,$(SLICE_DIR)/4_place.odb,$(SLICE_COMMON) $(KIT_LIBS_FF)))
+$(eval $(call layout_stage,$(SLICE_DIR),6_route,$(SLICE_FLOW)/route.tcl,$(SLICE_DIR)/5_cts.odb,$(SLICE_COMMON) $(KIT_LIBS_FF)))
 
-.PHONY: slice-synth slice-floorplan slice-place
+# the tree and routing stages repair hold at the fast corner too
+$(SLICE_DIR)/5_cts.odb $(SLICE_DIR)/6_route.odb: private export KIT_LIBS_FAST := $(KIT_LIBS_FF)
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route
 slice-synth: $(SLICE_DIR)/synth.v
 slice-floorplan: $(SLICE_DIR)/1_floorplan.odb
 slice-place: $(SLICE_DIR)/4_place.odb $(SLICE_DIR)/placed.png
+slice-cts: $(SLICE_DIR)/5_cts.odb
+slice-route: $(SLICE_DIR)/6_route.odb $(SLICE_DIR)/views/$(SLICE).gds $(SLICE_DIR)/routed.png
 
-# Views for the top from the placed slice. Their constraints leave out the drivers, which the model
+# Views for the top from the routed slice. Their constraints leave out the drivers, which the model
 # would count into every arc, and the derates, which the top applies itself.
 SLICE_VIEWS := $(SLICE_DIR)/views/$(SLICE).lef $(foreach corner,SS FF TT,$(SLICE_DIR)/views/$(SLICE)_$(corner).lib)
 $(SLICE_DIR)/views/$(SLICE).views.sdc: $(SLICE_SDC)
 	@mkdir -p $(@D)
 	@grep -v -e set_driving_cell -e set_timing_derate $< > $@
 
-$(SLICE_VIEWS): $(SLICE_DIR)/4_place.odb $(SLICE_DIR)/views/$(SLICE).views.sdc $(SLICE_FLOW)/views.tcl
+$(SLICE_VIEWS): $(SLICE_DIR)/6_route.odb $(SLICE_DIR)/views/$(SLICE).views.sdc $(SLICE_FLOW)/views.tcl
 $(SLICE_VIEWS): STAGE_SCRIPT := $(SLICE_FLOW)/views.tcl
-$(SLICE_VIEWS): STAGE_INPUT := $(SLICE_DIR)/4_place.odb
+$(SLICE_VIEWS): STAGE_INPUT := $(SLICE_DIR)/6_route.odb
 $(SLICE_VIEWS): SDC := $(SLICE_DIR)/views/$(SLICE).views.sdc
 $(SLICE_DIR)/views/$(SLICE).lef $(SLICE_DIR)/views/$(SLICE)_SS.lib: KIT_LIBS := $(KIT_LIBS_SS)
 $(SLICE_DIR)/views/$(SLICE)_FF.lib: KIT_LIBS := $(KIT_LIBS_FF)
 $(SLICE_DIR)/views/$(SLICE)_TT.lib: KIT_LIBS := $(KIT_LIBS_TT)
 
-.PHONY: slice-views
-slice-views: $(SLICE_VIEWS)
+# routed netlist and functional constraints
+$(SLICE_DIR)/views/$(SLICE).v: $(SLICE_DIR)/6_route.odb
+	@mkdir -p $(@D)
+	@cp $(SLICE_DIR)/6_route.v $@
 
-# layout picture
+$(SLICE_DIR)/views/$(SLICE).sdc: $(SLICE_SDC)
+	@mkdir -p $(@D)
+	@cp $< $@
+
+.PHONY: slice-views
+slice-views: $(SLICE_VIEWS) $(SLICE_DIR)/views/$(SLICE).gds $(SLICE_DIR)/views/$(SLICE).v $(SLICE_DIR)/views/$(SLICE).sdc
+
+# GDS of the routed slice. The SRAM has no layout, so it stays an empty cell that the checks
+# take as a black box.
+KIT_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
+$(SLICE_DIR)/views/$(SLICE).gds: $(SLICE_DIR)/6_route.odb flow/stream_gds.py
+	@mkdir -p $(@D)
+	@python3 flow/stream_gds.py --def $(SLICE_DIR)/6_route.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(KIT_LEFS) --gds $(KIT_GDS) --black-box fakeram_256x64 --top $(SLICE) --out $@
+
+# layout pictures; runs/slice_routed.png is a copy of the routed one
+$(SLICE_DIR)/routed.png: $(SLICE_DIR)/6_route.odb $(SLICE_FLOW)/picture.tcl
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen KIT_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(SLICE_DIR)/6_route.def PICTURE=$@ PICTURE_RESOLUTION=0.3 \
+	  openroad -no_splash -exit $(SLICE_FLOW)/picture.tcl > $(SLICE_DIR)/logs/routed_picture.log 2>&1
+
 $(SLICE_DIR)/placed.png: $(SLICE_DIR)/4_place.odb $(SLICE_FLOW)/picture.tcl
 	@echo "picture: $@"
 	@QT_QPA_PLATFORM=offscreen KIT_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(SLICE_DIR)/4_place.def PICTURE=$@ \

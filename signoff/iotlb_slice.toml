@@ -4,7 +4,8 @@ design = "designs/iotlb_slice.json"
 
 [files]
 synth = "build/iotlb_slice/synth.v"
-def = "build/iotlb_slice/4_place.def"
+def = "build/iotlb_slice/6_route.def"
+gds = "build/iotlb_slice/views/iotlb_slice.gds"
 
 [[mode]]
 name = "func"

@@ -30,16 +30,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# size the core for the utilization, taps included
+# size the core for the utilization after the tree and repair, taps included
 set tap [$db findMaster $tap_master]
 set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $units / $units}]
 set row_height 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set margins [expr {2.0 * $die_margin}]
+set core_area [expr {($cell_area * $cell_growth + $macro_area) / $utilization}]
 for {set pass 0} {$pass < 3} {incr pass} {
-  set core_width [expr {sqrt($core_area * $aspect_ratio)}]
-  set core_height [expr {$core_width / $aspect_ratio}]
+  # solve (ratio * h - margins) * (h - margins) = core area for the die height h
+  set b [expr {($aspect_ratio + 1.0) * $margins}]
+  set c [expr {$margins * $margins - $core_area}]
+  set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect_ratio * $c)) / (2.0 * $aspect_ratio)}]
+  set core_height [expr {$die_height - $margins}]
+  set core_width [expr {$aspect_ratio * $die_height - $margins}]
   set taps [expr {($core_height / $row_height) * (2 + $core_width / $tap_distance)}]
-  set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
+  set core_area [expr {($cell_area * $cell_growth + $macro_area + $taps * $tap_area) / $utilization}]
 }
 
 # Widen the core where the macro row needs more room than the utilization gives. More than
@@ -58,14 +63,16 @@ set macro_row_width [expr {(($pairs + $macro_rows - 1) / $macro_rows) * $pair_wi
 if {$core_width < $macro_row_width} {
   puts [format "floorplan: core widened from %.3f um for the macro row" $core_width]
   set core_width $macro_row_width
-  set core_height [expr {$core_width / $aspect_ratio}]
+  set core_height [expr {($core_width + $margins) / $aspect_ratio - $margins}]
 }
 
 # Snap the height to 8 rows (2.16 um) so that the core's top edge, and the macros' M4 pins below it, fall on M4 tracks.
-set core_height [expr {ceil($core_height / 2.16) * 2.16}]
-set core_width [expr {max(round($core_area / $core_height / 0.054), ceil($macro_row_width / 0.054)) * 0.054}]
+set core_height [expr {round($core_height / 2.16) * 2.16}]
+# Take the width from the die's aspect ratio, so the utilization lands near its target.
+set core_width [expr {$aspect_ratio * ($core_height + $margins) - $margins}]
+set core_width [expr {max(round($core_width / 0.054), ceil($macro_row_width / 0.054)) * 0.054}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps about %.0f" $cell_area $macro_area $taps]
-puts [format "floorplan: core %.3f x %.3f um (%.2f:1)" $core_width $core_height [expr {$core_width / $core_height}]]
+puts [format "floorplan: core %.3f x %.3f um, die %.2f:1" $core_width $core_height [expr {($core_width + $margins) / ($core_height + $margins)}]]
 
 # outline and rows
 set die_width [expr {$core_width + 2 * $die_margin}]

@@ -29,6 +29,16 @@ if {$pairs_in_row * $pair_width > $core_right - $core_left + 0.001} {
   error "macros: $pairs_in_row pairs of [format %.2f $pair_width] um do not fit the core"
 }
 
+# Neighbouring pairs stand back to back, and their M4 obstructions must keep that layer's
+# spacing. Where the row fills the core, each channel gives up whole sites to make the room.
+set channel $macro_channel
+set spare [expr {$core_right - $core_left - $pairs_in_row * $pair_width}]
+if {$pairs_in_row > 1 && $spare < ($pairs_in_row - 1) * $macro_gap} {
+  set channel [expr {$macro_channel - 0.054 * ceil((($pairs_in_row - 1) * $macro_gap - $spare) / $pairs_in_row / 0.054)}]
+  set pair_width [expr {2 * $macro_width + $channel}]
+  puts [format "macros: channels narrowed to %.3f um to keep pairs %.3f um apart" $channel $macro_gap]
+}
+
 proc on_site {x} {
   global core_left
   expr {$core_left + round(($x - $core_left) / 0.054) * 0.054}
@@ -46,7 +56,7 @@ foreach way [lsort -integer [dict keys $ways]] {
   set data [dict get $ways $way data]
   place_macro -macro_name [$tag getName] -location [list [on_site $pair_left] $macro_y] -orientation MY -exact
   place_macro -macro_name [$data getName] \
-    -location [list [on_site [expr {$pair_left + $macro_width + $macro_channel}]] $macro_y] -orientation R0 -exact
+    -location [list [on_site [expr {$pair_left + $macro_width + $channel}]] $macro_y] -orientation R0 -exact
   foreach inst [list $tag $data] {
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]

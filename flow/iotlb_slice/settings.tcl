@@ -8,10 +8,15 @@ set clock_layers M4-M6
 
 # floorplan
 set utilization 0.53
+# The clock tree, hold buffers and repair added 7% to the synthesized cell area in the first
+# routed run, and the utilization target holds for the finished layout.
+set cell_growth 1.07
+# width to height of the die
 set aspect_ratio 1.6
 set die_margin 2.16
 set macro_master fakeram_256x64
 set macro_channel 6.0
+set macro_gap 0.054
 set max_pairs_in_row 4
 set macro_halo 1.0
 # The south edge runs along M4 and M6, so its pins sit on M5, the vertical layer between them.
@@ -28,3 +33,19 @@ set scan_chain_limit 400
 
 # placement
 set place_density 0.60
+
+# clock tree
+set macro_clock_pin clk
+set clock_wire_layer M5
+set root_gate_master ICGx4_ASAP7_75t_R
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_max_skew 30
+set hold_margin 10
+set macro_branch_tries 16
+
+# routing
+set bottom_routing_layer M2
+set top_routing_layer M6
+set routing_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

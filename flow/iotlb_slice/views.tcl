@@ -3,8 +3,10 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/../kit.tcl
+set ::clock_tree_built 1
 read_stage $::env(STAGE_INPUT)
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # One corner is loaded in each session, so every model takes its own corner's clock-to-output.
 set output $::env(STAGE_OUTPUT)
