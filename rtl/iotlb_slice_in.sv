@@ -219,4 +219,13 @@ module iotlb_slice_in
 
   assign busy = input_valid | (|queue_valid) | req_credit;
 
+  // The sweep must never be refused four slots in a row.
+  sweep_slot_guaranteed : assert property (
+    @(posedge clk) disable iff (reset)
+    !(sweep_request && !sweep_grant
+      && $past(sweep_request && !sweep_grant)
+      && $past(sweep_request && !sweep_grant, 2)
+      && $past(sweep_request && !sweep_grant, 3))
+  );
+
 endmodule

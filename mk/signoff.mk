@@ -1,0 +1,20 @@
+# Sign-off of every level
+
+.PHONY: signoff slice-signoff ci-top-early
+
+# Run the whole sign-off of the routed slice; the top's levels check needs it on the same GDS and RTL.
+slice-signoff: $(SLICE_DIR)/6_route.odb $(SLICE_DIR)/views/$(SLICE).gds
+	signoff run signoff/$(SLICE).toml -j 8 --out $(BUILD)/signoff/$(SLICE)
+
+# Rebuild every level to GDS, sign each off, then run the project's own checks; report every failure at the end.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory slice-signoff || status=1; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: some level or check failed, see above"; fi; \
+	exit $$status
+
+# Hold the top's constraints to its limits on its synthesized netlist, since CI places only the slice.
+ci-top-early: $(TOP_DIR)/synth.v
+	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/synth.v --out $(BUILD)/signoff/$(TOP).early-synth -j 4
