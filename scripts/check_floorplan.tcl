@@ -27,22 +27,30 @@ proc check {ok message} {
   }
 }
 
-# utilization of cells, taps and macros over the core
-set used 0.0
+# utilization of cells, taps and macros over the core, as planned after the tree and repair
+set cells_used 0.0
+set macros_used 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
+    set macros_used [expr {$macros_used + $area}]
     lappend macros $inst
+  } else {
+    set cells_used [expr {$cells_used + $area}]
   }
 }
-set measured [expr {$used / ([$core dx] * double([$core dy]))}]
-check [expr {abs($measured - 0.53) <= 0.01}] [format "utilization %.1f%% within 53%% +-1" [expr {100 * $measured}]]
+set core_area [expr {[$core dx] * double([$core dy])}]
+set measured [expr {($cells_used + $macros_used) / $core_area}]
+set planned [expr {($cells_used * $cell_growth + $macros_used) / $core_area}]
+puts [format "check: utilization %.1f%% as placed, %.1f%% with %.0f%% cell growth" [expr {100 * $measured}] [expr {100 * $planned}] [expr {100 * ($cell_growth - 1)}]]
+check [expr {abs($planned - 0.53) <= 0.01}] [format "planned utilization %.1f%% within 53%% +-1" [expr {100 * $planned}]]
 check [expr {$utilization == 0.53 && $aspect_ratio == 1.6}] "settings ask for $utilization and $aspect_ratio:1"
-set aspect [expr {double([$core dx]) / [$core dy]}]
-check [expr {abs($aspect - 1.6) <= 0.05}] [format "core %.3f x %.3f um, %.2f:1" [um [$core dx]] [um [$core dy]] $aspect]
+set die [$block getDieArea]
+set aspect [expr {double([$die dx]) / [$die dy]}]
+check [expr {abs($aspect - 1.6) <= 0.01}] [format "die %.3f x %.3f um, %.3f:1" [um [$die dx]] [um [$die dy]] $aspect]
 
 # macro row: tags MY, data R0, flush with the north core edge, halos empty
 set halo [expr {round($macro_halo * $units)}]
