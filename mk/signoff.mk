@@ -16,5 +16,5 @@ signoff:
 	exit $$status
 
 # Hold the top's constraints to its limits on its synthesized netlist, since CI places only the slice.
-ci-top-early: $(BUILD)/iotlb_top/synth.v
+ci-top-early: $(BUILD)/iotlb_top/synth.v slice-views
 	signoff run signoff/iotlb_top.toml --early $(BUILD)/iotlb_top/synth.v --out $(BUILD)/signoff/iotlb_top.early-synth -j 4
