@@ -1,6 +1,6 @@
 # Sign-off of every level
 
-.PHONY: signoff slice-signoff ci-top-early
+.PHONY: signoff slice-signoff
 
 # Run the whole sign-off of the routed slice; the top's levels check needs it on the same GDS and RTL.
 slice-signoff: $(SLICE_DIR)/6_route.odb $(SLICE_DIR)/views/$(SLICE).gds
@@ -14,7 +14,3 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some level or check failed, see above"; fi; \
 	exit $$status
-
-# Hold the top's constraints to its limits on its synthesized netlist, since CI places only the slice.
-ci-top-early: $(BUILD)/iotlb_top/synth.v slice-views
-	signoff run signoff/iotlb_top.toml --early $(BUILD)/iotlb_top/synth.v --out $(BUILD)/signoff/iotlb_top.early-synth -j 4

@@ -44,7 +44,7 @@ run_check setup-faults make setup-fails
 
 # hold every level's constraints to the limits
 run_check slice-early make slice-early
-run_check top-early make ci-top-early
+run_check top-early make top-early
 
 echo "ci: failed checks: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
