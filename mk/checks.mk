@@ -1,0 +1,191 @@
+# The project's own checks: targets that sign-off does not measure
+
+CHECKS_DIR := $(BUILD)/checks
+PYTHON := python3 -u -B
+OPENROAD := openroad -no_splash -exit
+
+# The latest layout of a level is sign-off's export once a full run exists, and the flow's
+# last stage before that. Either can be named on the command line.
+latest_layout = $(firstword $(wildcard $(BUILD)/signoff/$(1)/layout/final.$(2)) \
+  $(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*.$(2)))) $(BUILD)/$(1)/no-layout.$(2))
+SLICE_LAYOUT_DEF ?= $(call latest_layout,iotlb_slice,def)
+TOP_LAYOUT_DEF ?= $(call latest_layout,iotlb_top,def)
+SLICE_NETLIST ?= $(call latest_layout,iotlb_slice,v)
+TOP_NETLIST ?= $(call latest_layout,iotlb_top,v)
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+# The RTL instantiates a few kit cells, which sim/ models. A netlist takes the kit's own models
+# for all cells but the SRAM and the clock gate.
+RTL_MODELS = $(sort $(wildcard sim/*.v sim/*.sv))
+SIM_MODELS := sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_R.sv
+
+# keep the lines that a check prints about itself, and its exit status
+# $(call run_check,NAME,COMMAND)
+define run_check
+	@mkdir -p $(CHECKS_DIR)
+	@echo "$(1): started"
+	@set -o pipefail; $(2) 2>&1 | tee $(CHECKS_DIR)/$(1).log | grep --line-buffered -E "^($(1)|FIGURE)"
+endef
+
+# outputs after reset from an unknown state, on the RTL and on the latest netlists
+RESET_RTL = rtl/iotlb_pkg.sv $(filter-out rtl/iotlb_pkg.sv,$(sort $(TOP_RTL) $(SLICE_RTL)))
+RESET_BENCH := tests/reset_xstate_tb.sv
+
+.PHONY: check-reset-xstate check-reset-xstate-netlist
+check-reset-xstate:
+	$(call run_check,check_reset_xstate,$(PYTHON) scripts/check_reset_xstate.py \
+	  --simulator "$(call simulate_four_state,reset_xstate_tb)" --out $(CHECKS_DIR)/reset_xstate_rtl \
+	  $(RESET_RTL) $(RTL_MODELS) $(RESET_BENCH))
+
+check-reset-xstate-netlist:
+	@echo "check_reset_xstate: netlists $(TOP_NETLIST) $(SLICE_NETLIST)"
+	$(call run_check,check_reset_xstate,$(PYTHON) scripts/check_reset_xstate.py \
+	  --simulator "$(call simulate_netlist,reset_xstate_tb)" --out $(CHECKS_DIR)/reset_xstate_netlist \
+	  --cell-models $(CELL_MODELS) rtl/iotlb_pkg.sv $(TOP_NETLIST) $(SLICE_NETLIST) $(SIM_MODELS) $(RESET_BENCH))
+
+# SLVT share of each level and of the whole block
+.PHONY: check-vt-share
+check-vt-share:
+	$(call run_check,check_vt_share,$(PYTHON) scripts/check_vt_share.py --slice $(SLICE_LAYOUT_DEF) --top $(TOP_LAYOUT_DEF))
+
+# slice utilization
+.PHONY: check-utilization
+check-utilization:
+	$(call run_check,check_utilization,KIT_LEFS="$(KIT_LEFS)" UTILIZATION_DEF=$(SLICE_LAYOUT_DEF) \
+	  $(OPENROAD) scripts/check_utilization.tcl)
+
+# channels between the slices of each row
+.PHONY: check-channels
+check-channels:
+	$(call run_check,check_channels,$(PYTHON) scripts/check_channels.py --def $(TOP_LAYOUT_DEF) --lef $(SLICE_VIEW_LEF))
+
+# Flat timing of the top with every slice copy, one session for each mode and corner. It needs
+# sign-off's final netlists and extractions at both levels; the estimate target times the latest
+# placed netlists without parasitics and with ideal clocks.
+STA = sta -no_splash -threads $(THREADS) -exit
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+SLICE_SIGNOFF_OUT := $(BUILD)/signoff/iotlb_slice
+TOP_SIGNOFF_OUT := $(BUILD)/signoff/iotlb_top
+FLAT_FINAL := $(SLICE_SIGNOFF_OUT)/layout/final.v $(TOP_SIGNOFF_OUT)/layout/final.v \
+  $(foreach corner,$(FLAT_CORNERS),$(SLICE_SIGNOFF_OUT)/parasitics/$(corner).spef $(TOP_SIGNOFF_OUT)/parasitics/$(corner).spef)
+
+# One session for each mode and corner of a flat script. An empty SPEF switch leaves out parasitics.
+# $(call flat_sessions,NAME,SCRIPT,SLICE_NETLIST,TOP_NETLIST,SPEF_SWITCH,REPORT_FOLDER)
+define flat_sessions
+	@mkdir -p $(6)
+	@failed=""; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  echo "$(1): session $$mode $$corner, log in $(6)/$$mode.$$corner.log"; \
+	  libs="$(KIT_LIBS_SS)"; [ $$corner = FF ] && libs="$(KIT_LIBS_FF)"; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/iotlb_top.$$mode.sdc \
+	  FLAT_SLICE_NETLIST=$(3) FLAT_TOP_NETLIST=$(4) FLAT_REPORT=$(6)/$$mode.$$corner.paths.rpt \
+	  FLAT_TOP_SPEF=$(if $(5),$(TOP_SIGNOFF_OUT)/parasitics/$$corner.spef) \
+	  FLAT_SLICE_SPEF=$(if $(5),$(SLICE_SIGNOFF_OUT)/parasitics/$$corner.spef) \
+	  $(STA) $(2) > $(6)/$$mode.$$corner.log 2>&1 || failed="$$failed $$mode/$$corner"; \
+	  grep -E "^($(1)|FIGURE|Error)" $(6)/$$mode.$$corner.log | grep -v ": reading"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "$(1): FAIL in$$failed"; exit 1; fi; echo "$(1): PASS"
+endef
+
+# refuse to run where sign-off has not yet written the final netlists and extractions
+define need_final
+	@missing="$(filter-out $(wildcard $(FLAT_FINAL)),$(FLAT_FINAL))"; if [ -n "$$missing" ]; then \
+	  echo "$(1): FAIL sign-off has not written $$missing"; exit 1; fi
+endef
+
+.PHONY: check-flat-timing check-flat-timing-estimate
+check-flat-timing:
+	$(call need_final,check_flat_timing)
+	$(call flat_sessions,check_flat_timing,scripts/check_flat_timing.tcl,$(SLICE_SIGNOFF_OUT)/layout/final.v,$(TOP_SIGNOFF_OUT)/layout/final.v,final,$(CHECKS_DIR)/flat_timing)
+
+check-flat-timing-estimate:
+	@echo "check_flat_timing: ESTIMATE from $(SLICE_NETLIST) and $(TOP_NETLIST)"
+	$(call flat_sessions,check_flat_timing,scripts/check_flat_timing.tcl,$(SLICE_NETLIST),$(TOP_NETLIST),,$(CHECKS_DIR)/flat_timing_estimate)
+
+# skew, insertion delay and clock-path slew of the core clock on the routed block, flat
+.PHONY: check-clock-tree
+check-clock-tree:
+	$(call need_final,check_clock_tree)
+	$(call flat_sessions,check_clock_tree,scripts/check_clock_tree.tcl,$(SLICE_SIGNOFF_OUT)/layout/final.v,$(TOP_SIGNOFF_OUT)/layout/final.v,final,$(CHECKS_DIR)/clock_tree)
+
+# Idle standard-cell power against full load, from the workload's windows on the latest netlists,
+# at the typical corner, with parasitics once sign-off has extracted them.
+BENCH_FILES := tb/iotlb_page_table.sv tb/iotlb_tb.sv
+POWER_SPEF_SWITCH = $(wildcard $(TOP_SIGNOFF_OUT)/parasitics/TT.spef)
+
+.PHONY: check-idle-power
+check-idle-power:
+	@echo "check_idle_power: netlists $(TOP_NETLIST) $(SLICE_NETLIST)$(if $(POWER_SPEF_SWITCH),, without parasitics, an estimate)"
+	$(call run_check,check_idle_power,POWER_LIBS="$(KIT_LIBS_TT)" POWER_SLICE_NETLIST=$(SLICE_NETLIST) \
+	  POWER_TOP_NETLIST=$(TOP_NETLIST) POWER_SDC=constraints/iotlb_top.func.sdc POWER_MACRO=fakeram_256x64 \
+	  POWER_TOP_SPEF=$(if $(POWER_SPEF_SWITCH),$(TOP_SIGNOFF_OUT)/parasitics/TT.spef) \
+	  POWER_SLICE_SPEF=$(if $(POWER_SPEF_SWITCH),$(SLICE_SIGNOFF_OUT)/parasitics/TT.spef) \
+	  $(PYTHON) scripts/check_idle_power.py --out $(CHECKS_DIR)/idle_power \
+	  --rtl-simulator "$(call simulate_four_state,iotlb_tb)" --netlist-simulator "$(call simulate_netlist,iotlb_tb)" \
+	  --activity "$(call SIMULATE_ACTIVITY,iotlb_tb.dut)" --stop "$(SIMULATE_STOP)" \
+	  --rtl "$(RESET_RTL) $(RTL_MODELS) $(BENCH_FILES)" \
+	  --netlist "rtl/iotlb_pkg.sv $(TOP_NETLIST) $(SLICE_NETLIST) $(SIM_MODELS) $(BENCH_FILES)" \
+	  --cell-models $(CELL_MODELS) --timer "$(STA)" --scope iotlb_tb/dut)
+
+# a pattern through every scan chain of the latest netlists at the shift clock
+.PHONY: check-scan-shift
+check-scan-shift:
+	@echo "check_scan_shift: netlists $(TOP_NETLIST) $(SLICE_NETLIST)"
+	$(call run_check,check_scan_shift,$(PYTHON) scripts/check_scan_shift.py --out $(CHECKS_DIR)/scan_shift \
+	  --simulator "$(call simulate_netlist,scan_shift_tb)" --top iotlb_top --cell-models $(CELL_MODELS) \
+	  $(TOP_NETLIST) $(SLICE_NETLIST) $(SIM_MODELS))
+
+OWN_CHECKS := check-reset-xstate check-reset-xstate-netlist check-vt-share check-utilization check-channels \
+  check-flat-timing check-clock-tree check-idle-power check-scan-shift
+
+# Run every check, even after one fails, and fail at the end.
+.PHONY: own-checks
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; echo "own-checks: PASS"
+
+# Each check must fail on its bad input in tests/cases with the message given.
+# $(call expect_failure,NAME,MESSAGE,COMMAND)
+FAULTS_DIR := $(CHECKS_DIR)/faults
+define expect_failure
+	@mkdir -p $(FAULTS_DIR)
+	@if $(3) > $(FAULTS_DIR)/$(1).log 2>&1; then \
+	  echo "own-checks-faults: FAIL $(1) passed its bad input"; exit 1; fi; \
+	if ! grep -q -- "$(2)" $(FAULTS_DIR)/$(1).log; then \
+	  tail -5 $(FAULTS_DIR)/$(1).log; echo "own-checks-faults: FAIL $(1) failed without '$(2)'"; exit 1; fi; \
+	echo "own-checks-faults: $(1) failed as expected: $$(grep -m1 -- "$(2)" $(FAULTS_DIR)/$(1).log)"
+endef
+
+.PHONY: own-checks-faults
+own-checks-faults:
+	$(call expect_failure,check_reset_xstate,FAIL tr0_rsp_valid unknown,$(PYTHON) scripts/check_reset_xstate.py \
+	  --simulator "$(call simulate_four_state,reset_xstate_tb)" --out $(FAULTS_DIR)/reset_xstate \
+	  rtl/iotlb_pkg.sv tests/cases/reset_xstate/unreset_top.sv $(RESET_BENCH))
+	$(call expect_failure,check_vt_share,SLVT share over 25%,$(PYTHON) scripts/check_vt_share.py \
+	  --slice tests/cases/vt_share/slice.def --top tests/cases/vt_share/top.def)
+	$(call expect_failure,check_utilization,is outside 53%,KIT_LEFS="$(KIT_LEFS)" \
+	  UTILIZATION_DEF=tests/cases/utilization/slice.def $(OPENROAD) scripts/check_utilization.tcl)
+	$(call expect_failure,check_channels,channel wider than 12 um,$(PYTHON) scripts/check_channels.py \
+	  --def tests/cases/channels/top.def --lef tests/cases/channels/slice.lef --slices 4)
+	$(call expect_failure,check_flat_timing,FAIL negative slack in func at SS,FLAT_MODE=func FLAT_CORNER=SS \
+	  FLAT_LIBS="$(KIT_LIBS_SS)" FLAT_SDC=tests/cases/flat_timing/tight.sdc FLAT_SLICE_NETLIST=tests/cases/flat_timing/slice.v \
+	  FLAT_TOP_NETLIST=tests/cases/flat_timing/top.v FLAT_TOP_SPEF= FLAT_SLICE_SPEF= \
+	  FLAT_REPORT=$(FAULTS_DIR)/flat_timing.paths.rpt $(STA) scripts/check_flat_timing.tcl)
+	$(call expect_failure,check_clock_tree,FAIL skew,FLAT_MODE=func FLAT_CORNER=SS FLAT_LIBS="$(KIT_LIBS_SS)" \
+	  FLAT_SDC=tests/cases/clock_tree/top.sdc FLAT_SLICE_NETLIST= FLAT_TOP_NETLIST=tests/cases/clock_tree/top.v \
+	  FLAT_TOP_SPEF=tests/cases/clock_tree/top.spef FLAT_SLICE_SPEF= $(STA) scripts/check_clock_tree.tcl)
+	@grep -q "FAIL.*slew limit" $(FAULTS_DIR)/check_clock_tree.log \
+	  || { echo "own-checks-faults: FAIL check_clock_tree did not fail the clock-path slew"; exit 1; }
+	$(call expect_failure,check_idle_power,of full load$(comma) over 15%,POWER_LIBS="$(KIT_LIBS_TT)" \
+	  POWER_SLICE_NETLIST= POWER_TOP_NETLIST=tests/cases/idle_power/counter.v POWER_TOP=busy_counter \
+	  POWER_SDC=tests/cases/idle_power/counter.sdc POWER_TOP_SPEF= POWER_SLICE_SPEF= POWER_MACRO= \
+	  $(PYTHON) scripts/check_idle_power.py --out $(FAULTS_DIR)/idle_power \
+	  --rtl-simulator "$(call simulate_four_state,busy_tb)" --netlist-simulator "$(call simulate_netlist,busy_tb)" \
+	  --activity "$(call SIMULATE_ACTIVITY,busy_tb.dut)" --stop "$(SIMULATE_STOP)" \
+	  --rtl "tests/cases/idle_power/counter_rtl.sv tests/cases/idle_power/busy_tb.sv" \
+	  --netlist "tests/cases/idle_power/counter.v tests/cases/idle_power/busy_tb.sv" \
+	  --cell-models $(CELL_MODELS) --timer "$(STA)" --scope busy_tb/dut)
+	$(call expect_failure,check_scan_shift,chain   1 FAIL,$(PYTHON) scripts/check_scan_shift.py \
+	  --out $(FAULTS_DIR)/scan_shift --simulator "$(call simulate_netlist,scan_shift_tb)" --top tiny_scan \
+	  --clocks clk --high "rst_n scan_en scan_mode" --cell-models $(CELL_MODELS) \
+	  tests/cases/scan_shift/cut_chain.v sim/ICGx1_ASAP7_75t_R.sv)
+	@echo "own-checks-faults: PASS every check failed on its bad input"

@@ -1,0 +1,4 @@
+# Clock that the slice's path cannot meet
+create_clock -name clk -period 150 [get_ports clk]
+set_input_delay -clock clk 0 [get_ports d]
+set_output_delay -clock clk 0 [get_ports q]
