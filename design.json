@@ -74,7 +74,8 @@
       "+test=apb_reset +seed=7",
       "+test=min_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=review +seed=9",
-      "+test=random +seed=10"
+      "+test=random +seed=10",
+      "+test=array +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
