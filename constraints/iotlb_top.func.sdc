@@ -60,23 +60,26 @@ set invalidation_outputs [get_ports {inv_req_ready inv_cpl_valid}]
 set_output_delay {*}$core -max 445 $invalidation_outputs
 set_output_delay {*}$core -min 0 $invalidation_outputs
 
-# scan pins, idle in this mode
-set scan_inputs [get_ports {scan_mode scan_en scan_in[*]}]
+# Scan pins, idle in this mode. Chain 19 holds the APB domain's flops, so its pins are timed with APB.
+set apb_chain [get_ports {scan_in[19] scan_out[19]}]
+set scan_inputs [delete_from_list [get_ports {scan_mode scan_en scan_in[*]}] $apb_chain]
 set_input_delay {*}$core -max 4000 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set scan_outputs [delete_from_list [get_ports {scan_out[*]}] $apb_chain]
+set_output_delay {*}$core -max 4000 $scan_outputs
+set_output_delay {*}$core -min 0 $scan_outputs
 
-# The chains move only in shift mode, which times them. Here scan_en is held low, so nothing on
-# scan_in is captured and scan_out carries no data.
-set_false_path -from [get_ports {scan_in[*]}]
+# The chains move only in shift mode, which times their setup. Here scan_en is held low, so nothing
+# on scan_in is captured at speed and scan_out carries no data. Hold from scan_in stays, because the
+# layout repairs hold in this mode alone, and the shift mode needs the same padding.
+set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
-# APB
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+# APB, with the scan pins of the APB chain
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[19]}]
 set_input_delay {*}$apb -max 4000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[19]}]
 set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
@@ -85,6 +88,8 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # settled before its synchronized level is seen, and drop hold, which means nothing between unrelated edges.
 set_max_delay 1100 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+
+# core to APB, bounded to one core period and without hold in the same way
 set_max_delay 1100 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 
@@ -93,7 +98,3 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
 # removal check, because the synchronizer and not the pin sets the release edge.
 set_max_delay 1100 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
-
-# The APB reset also forces apb_pready low through its synchronizer's clear. The master drives that
-# reset itself and samples nothing while it is low, so this path takes no bound against the 4 ns budget.
-set_false_path -from [get_ports apb_presetn] -to [get_ports apb_pready]

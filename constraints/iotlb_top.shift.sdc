@@ -27,6 +27,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */iotlb_slice]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# The tester holds both resets inactive through the shift, so neither releases a register here.
+set_case_analysis 1 [get_ports {rst_n apb_presetn}]
+
 # drive and load at the block edge
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -36,16 +39,16 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival apb_pclk]
 
-# APB pins against their own clock
-set apb_inputs [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+# APB pins and the APB chain's scan pins against their own clock
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[19]}]
 set_input_delay {*}$apb -max 4000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[19]}]
 set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-# every other pin against the core clock, the reset included, since the tester holds it through the shift
-set core_inputs [delete_from_list [all_inputs] [concat [get_ports {clk apb_pclk}] $apb_inputs]]
+# every other pin against the core clock
+set core_inputs [delete_from_list [all_inputs] [concat [get_ports {clk apb_pclk rst_n apb_presetn}] $apb_inputs]]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set core_outputs [delete_from_list [all_outputs] $apb_outputs]
@@ -57,5 +60,7 @@ set_output_delay {*}$core -min 0 $core_outputs
 # functional mode, so that the shift clocks may run at any phase.
 set_max_delay 1100 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
+
+# core to APB, bounded to one core period and without hold in the same way
 set_max_delay 1100 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]

@@ -13,8 +13,11 @@ TOP_COMMON := $(TOP_FLOW)/settings.tcl flow/kit.tcl
 SLICE_VIEW_DIR ?= $(SLICE_DIR)/views
 SLICE_VIEW_LEF := $(SLICE_VIEW_DIR)/$(SLICE).lef
 SLICE_VIEW_LIB_SS := $(SLICE_VIEW_DIR)/$(SLICE)_SS.lib
+SLICE_VIEW_GDS := $(SLICE_VIEW_DIR)/$(SLICE).gds
 TOP_LEFS := $(KIT_LEFS) $(SLICE_VIEW_LEF)
 TOP_LIBS_SS := $(KIT_LIBS_SS) $(SLICE_VIEW_LIB_SS)
+TOP_LIBS_FF := $(KIT_LIBS_FF) $(SLICE_VIEW_DIR)/$(SLICE)_FF.lib
+TOP_LIBS_TT := $(KIT_LIBS_TT) $(SLICE_VIEW_DIR)/$(SLICE)_TT.lib
 
 # synthesis, the slices kept as cells of their Liberty view
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/synth.md5,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(call kit_libs,SS) $(MACRO_LIB) $(SLICE_VIEW_LIB_SS)))
@@ -26,27 +29,90 @@ $(TOP_DIR)/synth.v: SYNTH_LIBS := $(call kit_libs,SS)
 $(TOP_DIR)/synth.v: SYNTH_MACRO_LIBS := $(MACRO_LIB) $(SLICE_VIEW_LIB_SS)
 $(TOP_DIR)/synth.v: SYNTH_ALLOW := DFFASRHQNx1_*
 
-# layout stages at the slow corner
+# layout stages at the slow corner, on up to eight threads
 $(TOP_DIR)/%.odb: SDC := $(TOP_SDC)
 $(TOP_DIR)/%.odb: KIT_LEFS := $(TOP_LEFS)
 $(TOP_DIR)/%.odb: KIT_LIBS := $(TOP_LIBS_SS)
+$(TOP_DIR)/%: THREADS := 8
 
 $(eval $(call layout_stage,$(TOP_DIR),1_floorplan,$(TOP_FLOW)/floorplan.tcl,$(TOP_DIR)/synth.v, \
   $(TOP_COMMON) $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/grid.tcl $(TOP_SDC) $(TOP_LEFS) $(TOP_LIBS_SS)))
 $(eval $(call layout_stage,$(TOP_DIR),2_scan,$(TOP_FLOW)/scan.tcl,$(TOP_DIR)/1_floorplan.odb,$(TOP_COMMON)))
 $(eval $(call layout_stage,$(TOP_DIR),3_place,$(TOP_FLOW)/place.tcl,$(TOP_DIR)/2_scan.odb, \
-  $(TOP_COMMON) $(TOP_FLOW)/spine.tcl $(TOP_FLOW)/drop.tcl))
+  $(TOP_COMMON) $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/spine.tcl $(TOP_FLOW)/drop.tcl))
+$(eval $(call layout_stage,$(TOP_DIR),4_cts,$(TOP_FLOW)/cts.tcl,$(TOP_DIR)/3_place.odb, \
+  $(TOP_COMMON) $(TOP_SDC) $(TOP_FLOW)/tree_report.tcl $(TOP_LIBS_FF)))
+$(eval $(call layout_stage,$(TOP_DIR),5_global_route,$(TOP_FLOW)/global_route.tcl,$(TOP_DIR)/4_cts.odb, \
+  $(TOP_COMMON) $(TOP_SDC)))
+$(eval $(call layout_stage,$(TOP_DIR),6_route,$(TOP_FLOW)/route.tcl,$(TOP_DIR)/5_global_route.odb, \
+  $(TOP_COMMON) $(TOP_SDC) $(TOP_FLOW)/tree_report.tcl))
 
-# layout picture
+# the tree and routing stages repair hold at the fast corner too
+$(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_global_route.odb $(TOP_DIR)/6_route.odb: export KIT_LIBS_FAST := $(TOP_LIBS_FF)
+
+# Hand-off views of the routed block. Their constraints leave out the drivers, which the model
+# would count into every arc, and the block-wide derates, which the parent applies itself.
+TOP_VIEW_DIR := $(TOP_DIR)/views
+TOP_VIEW_SDC := $(TOP_VIEW_DIR)/$(TOP).views.sdc
+TOP_VIEWS := $(TOP_VIEW_DIR)/$(TOP).lef $(foreach corner,SS FF TT,$(TOP_VIEW_DIR)/$(TOP)_$(corner).lib) \
+  $(TOP_VIEW_DIR)/$(TOP).v $(TOP_VIEW_DIR)/$(TOP).spef $(TOP_VIEW_DIR)/$(TOP).sdc
+$(TOP_VIEW_SDC): $(TOP_SDC)
+	@mkdir -p $(@D)
+	@grep -v -E -e set_driving_cell -e '^set_timing_derate -(early|late) [0-9.]+ -(cell|net)_delay$$' $< > $@
+
+$(TOP_VIEWS): $(TOP_DIR)/6_route.odb $(TOP_VIEW_SDC) $(TOP_FLOW)/views.tcl
+$(TOP_VIEWS): STAGE_SCRIPT := $(TOP_FLOW)/views.tcl
+$(TOP_VIEWS): STAGE_INPUT := $(TOP_DIR)/6_route.odb
+$(TOP_VIEWS): SDC := $(TOP_VIEW_SDC)
+$(TOP_VIEWS): KIT_LEFS := $(TOP_LEFS)
+$(TOP_VIEWS): KIT_LIBS := $(TOP_LIBS_SS)
+$(TOP_VIEW_DIR)/$(TOP)_FF.lib: KIT_LIBS := $(TOP_LIBS_FF)
+$(TOP_VIEW_DIR)/$(TOP)_TT.lib: KIT_LIBS := $(TOP_LIBS_TT)
+
+# the constraints handed off are the functional ones in full, with the tree's port budgets
+$(TOP_VIEW_DIR)/$(TOP).sdc: $(TOP_SDC)
+$(TOP_VIEW_DIR)/$(TOP).sdc: SDC := $(TOP_SDC)
+
+$(TOP_VIEW_DIR)/$(TOP).v $(TOP_VIEW_DIR)/$(TOP).spef $(TOP_VIEW_DIR)/$(TOP).sdc:
+	$(layout_session)
+
+# GDS of the routed top with the slice's GDS inside; the SRAM stays an empty cell
+$(TOP_VIEW_DIR)/$(TOP).gds: $(TOP_DIR)/6_route.odb flow/stream_gds.py $(SLICE_VIEW_GDS)
+	@mkdir -p $(@D)
+	@python3 flow/stream_gds.py --def $(TOP_DIR)/6_route.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TOP_LEFS) --gds $(KIT_GDS) $(SLICE_VIEW_GDS) --black-box fakeram_256x64 --top $(TOP) --out $@ \
+	  > $(TOP_DIR)/logs/gds.log 2>&1 || { tail $(TOP_DIR)/logs/gds.log; exit 1; }
+	@grep -E "^stream: .*(written|empty)" $(TOP_DIR)/logs/gds.log
+
+# layout pictures
 $(TOP_DIR)/placed.png: $(TOP_DIR)/3_place.odb $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen KIT_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DIR)/3_place.def PICTURE=$@ \
 	  openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
 
-.PHONY: top-synth top-floorplan top-place top-early
+$(TOP_DIR)/routed.png: $(TOP_DIR)/6_route.odb $(TOP_FLOW)/picture.tcl
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen KIT_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DIR)/6_route.def PICTURE=$@ \
+	  openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/logs/routed_picture.log 2>&1
+
+# The picture for the README is small enough to commit and is made by this rule alone.
+runs/top_routed.png: $(TOP_DIR)/6_route.odb $(TOP_FLOW)/picture.tcl
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen KIT_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DIR)/6_route.def PICTURE=$@ \
+	  PICTURE_RESOLUTION=0.75 openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/logs/readme_picture.log 2>&1
+
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-views top-early top-signoff
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb $(TOP_DIR)/placed.png
+top-cts: $(TOP_DIR)/4_cts.odb
+top-global-route: $(TOP_DIR)/5_global_route.odb
+top-route: $(TOP_DIR)/6_route.odb $(TOP_DIR)/routed.png
+top-views: $(TOP_VIEWS) $(TOP_VIEW_DIR)/$(TOP).gds
 
 # constraints and taps of the placed top against the specification's limits
 top-early: $(TOP_DIR)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/3_place.def
+
+# Full sign-off of the routed top. It needs the slice's own run on the same GDS and RTL.
+top-signoff: $(TOP_DIR)/6_route.odb $(TOP_VIEW_DIR)/$(TOP).gds
+	signoff run signoff/$(TOP).toml -j 8 --out $(BUILD)/signoff/$(TOP)

@@ -15,9 +15,17 @@ slice_place_density           slice    detailed place    +23 to +116  0         
 slice_first_placement         slice    detailed place    +114.9       0           +39.7       0 (grt)     n/a    8,221
 slice_ways_five               slice    detailed place    +109.6       0           +38.1       0 (grt)     n/a    9,991
 slice_rtl_update              slice    detailed place    +40.4        0           +40.2       0 (grt)     n/a    8,260
+slice_answer_path             slice    detailed place    +84.4        0           +39.3       0 (grt)     n/a    8,315
+slice_clock_tree              slice    clock tree        +127.7       0           +10.0       not routed  n/a    8,451
+slice_first_route             slice    detailed route    +127.9       0           +10.0       1           0      8,494
+slice_first_signoff           slice    sign-off          +140.5       0           +10.1       1           0      8,494
 top_place_channels            top      global route      +51.4        0           +5.7        58          n/a    not kept
 top_place_pin_straps          top      global route      +30.1        0           +5.0        7           n/a    not kept
 top_grid_drop                 top      global route      -11.9        -30         +6.4        12          n/a    5,666
 top_spine                     top      global route      -35 to +4    -270 to 0   n/a         10 to 1     n/a    5,627 to 5,666
 top_spine_ends                top      global route      -25.7        -43         +9.3        7           n/a    5,782
+top_scan_chains               top      detailed place    +3.4         0           -1.2        1           n/a    5,826
+top_global_route              top      global route      +21.3        0           +10.7       1           n/a    7,776
+top_clock_tree                top      detailed route    +1.2         0           +12.2       1           0      7,868
+top_first_signoff             top      sign-off          +3.1         0           -69.7       1           0      7,777
 ============================  =======  ================  ===========  ==========  ==========  ==========  =====  ===========

@@ -7,8 +7,8 @@ slice = "build/iotlb_slice/views"
 
 [files]
 synth = "build/iotlb_top/synth.v"
-def = "build/iotlb_top/3_place.def"
-gds = "build/iotlb_top/iotlb_top.gds"
+def = "build/iotlb_top/6_route.def"
+gds = "build/iotlb_top/views/iotlb_top.gds"
 
 [[mode]]
 name = "func"
@@ -54,13 +54,6 @@ from = ["rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "outside resets, released through iotlb_reset_sync"
 
-# In shift the reset synchronizers are bypassed and the tester holds both resets.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "apb_presetn"]
-modes = ["shift"]
-reason = "scan_mode passes the reset pins straight to the registers, and they stay constant through the shift"
-
 # APB to core: the request level, then the access word that it qualifies
 [[crossing]]
 scheme = "synchroniser"
@@ -85,8 +78,8 @@ reason = "written before the acknowledge rises and read only once the synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.second_stage"]
-reason = "synchronized core reset level into u_core_ready_sync, so that APB accesses fail while the core is in reset"
+from = ["u_apb.u_cdc.ready"]
+reason = "core-side ready level, low while the core is in reset, into u_ready_sync, so that APB accesses fail while the core is in reset"
 
 # Scan data is unused while scan_en is held low.
 [[crossing]]

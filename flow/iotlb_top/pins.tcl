@@ -24,11 +24,12 @@ foreach net {VDD VSS} {
   }
 }
 
-# a pin centre closer than 0.1 um to a strap
+# A pin centre too close to a strap. The clearance also shuts the gap between the two straps of a
+# pair, whose few tracks carry the vias down to the slices' supply straps.
 proc under_strap {x} {
-  global strap_spans
+  global strap_spans edge_pin_clearance
   foreach span $strap_spans {
-    if {$x > [lindex $span 0] - 0.1 && $x < [lindex $span 1] + 0.1} {
+    if {$x > [lindex $span 0] - $edge_pin_clearance && $x < [lindex $span 1] + $edge_pin_clearance} {
       return 1
     }
   }
@@ -36,11 +37,12 @@ proc under_strap {x} {
 }
 
 # Pins on the north and south edges lie over the slices, where the pin placer finds no slot. They go on
-# M7 by hand, two tracks apart, from a start point away from the centre line, skipping the straps.
+# M7 by hand, from a start point away from the centre line, skipping the straps. Each pin's wire runs
+# down M7 over the slice, so two tracks apart left the columns next to a strap short of tracks.
 set m7_pitch 0.064
 set m7_offset 0.016
 proc place_edge_pins {names edge start direction} {
-  global m7_pitch m7_offset die_height edge_pin_layer
+  global m7_pitch m7_offset die_height edge_pin_layer edge_pin_tracks
   set y [expr {$edge eq "top" ? $die_height : 0.0}]
   set track [expr {round(($start - $m7_offset) / $m7_pitch)}]
   foreach name $names {
@@ -50,7 +52,7 @@ proc place_edge_pins {names edge start direction} {
       set x [expr {$m7_offset + $track * $m7_pitch}]
     }
     place_pin -pin_name $name -layer $edge_pin_layer -location [list $x $y] -force_to_die_boundary
-    incr track [expr {2 * $direction}]
+    incr track [expr {$edge_pin_tracks * $direction}]
   }
 }
 

@@ -5,8 +5,9 @@ source $flow_dir/settings.tcl
 source $flow_dir/../kit.tcl
 read_stage $::env(STAGE_INPUT)
 
-# Hold the walker and invalidation registers at the east end of the spine and the APB side at the
-# west end, since timing-driven placement alone draws them towards the centre.
+# Hold the APB side at the west end of the spine, since timing-driven placement alone draws it
+# towards the centre. The walker interface is left free: held in the last 100 um of the east end,
+# its walk buffers piled up against the region's edge and global routing overflowed there.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -31,8 +32,9 @@ foreach {side prefixes} $spine_ends {
   puts "place: $members cells held at the $side end of the spine"
 }
 
-# global placement
+# global placement, then chains by location
 global_placement -timing_driven -density $place_density
+source $flow_dir/stitch.tcl
 estimate_parasitics -placement
 report_timing_summary 3_global_place
 

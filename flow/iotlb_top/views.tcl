@@ -1,0 +1,31 @@
+# Hand-off views of the routed top
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/../kit.tcl
+set ::clock_tree_built 1
+read_stage $::env(STAGE_INPUT)
+set_propagated_clock [all_clocks]
+set output $::env(STAGE_OUTPUT)
+
+# One corner is loaded in each session, so every model takes its own corner's clock-to-output.
+switch -- [file extension $output] {
+  .lib {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_timing_model -library_name [file rootname [file tail $output]] -cell_name $design $output
+  }
+  .lef {
+    write_abstract_lef -bloat_occupied_layers $output
+  }
+  .v {
+    write_verilog -remove_cells $fill_cells $output
+  }
+  .spef {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $output
+  }
+  .sdc {
+    write_sdc -digits 3 $output
+  }
+}
+puts "views: $output written"
