@@ -39,21 +39,23 @@ router's ``extract_parasitics`` hands nothing to the timer unless it gets ``-for
 The route stage and the Liberty views now extract with ``-for_timing``. On the same layout the
 timing then read +43.0 ps and +4.3 ps, and routed repair (``repair_routed_timing`` with a 10 ps hold
 margin) left +3.1 ps and +12.4 ps. The top was then built again on the slice's routed views at its
-1.6:1 outline (165.888 x 103.680 um, internal latency 180 to 244 ps at SS), and routed to +1.2 ps
-and +12.2 ps.
+1.6:1 outline (165.888 x 103.680 um, internal latency 180 to 244 ps at SS), with the sign-off fixes
+of ``top_first_signoff.rst``, and routed to +1.6 ps and +12.5 ps.
 
 =====================================  ==============  ==============  ==============  ==============
 Figure (routed, extracted)             Trial, SS       Trial, FF       Final, SS       Final, FF
 =====================================  ==============  ==============  ==============  ==============
-Slice clock pins                       236 to 241 ps   125 to 128 ps   219 to 234 ps   113 to 126 ps
-Top registers                          449 to 492 ps   226 to 253 ps   454 to 482 ps   228 to 249 ps
-Slice registers (pin plus latency)     422 to 489 ps   237 to 268 ps   399 to 478 ps   221 to 261 ps
-Flat estimate of skew                  71 ps           42 ps           83 ps           40 ps
+Slice clock pins                       236 to 241 ps   125 to 128 ps   224 to 240 ps   118 to 132 ps
+Top registers                          449 to 492 ps   226 to 253 ps   449 to 501 ps   232 to 267 ps
+Slice registers (pin plus latency)     422 to 489 ps   237 to 268 ps   404 to 484 ps   226 to 267 ps
+Flat estimate of skew                  71 ps           42 ps           96 ps           41 ps
 =====================================  ==============  ==============  ==============  ==============
 
 The flat estimate adds each slice's Liberty latency at its first slew index to the arrival at its
 pin, at the late edge for SS and the early edge for FF. It is not the flat measurement of the whole
 block, which needs both levels' sign-off parasitics. In the final run the slice pins spread over
-15 ps, because the two middle columns of slices sit nearer the trunk, and that spread adds to the
-slice's own 64 ps. The trial used slice views written from the slice's clock-tree database. Both
+16 ps, because the slice columns do not sit at equal distances from the trunk, and that spread adds
+to the slice's own 64 ps. The top's own registers spread over 19 ps after the tree and over 52 ps
+after routed repair, so the final estimate of 96 ps leaves almost nothing of the 100 ps limit. The
+next step is to balance the slice pins and hold the top's tree during routed repair. The trial used slice views written from the slice's clock-tree database. Both
 rest on the SRAM's typical-only view, so every figure is an estimate.

@@ -22,11 +22,11 @@ chain ends in a buffer to its ``scan_out`` pin, in place of the tie that the RTL
 =============  ======  =========  ========================
 Chains         Clock   Flops      Columns along x
 =============  ======  =========  ========================
-0              clk     376        98 to 264 um
-1 to 17        clk     376 each   262 to 467 um, 4 to 31
+0              clk     376        15 to 266 um
+1 to 17        clk     376 each   265 to 475 um, 7 to 26
                                   um for each chain
-18             clk     375        465 to 652 um
-19             apb     56         9 to 99 um
+18             clk     375        471 to 652 um
+19             apb     56         34 to 99 um
 =============  ======  =========  ========================
 
 Most registers sit in the crossbars and the context compressor at the middle of the spine, so the
