@@ -70,8 +70,11 @@ Open (each is in `signoff/pending` with its figure):
 - Mutants: the bench catches 22 of 30 (top) and 25 of 30 (slice) general
   mutants against a bar of 26; both control draws pass (`runs/bench_mutants.rst`).
 - Coverage has not been measured, and the RTL is not frozen.
-- The slice has not been signed off again on its 1.6:1 outline, and the top
-  has not been rebuilt on it. The top's whole sign-off run fails on
+- The slice's second whole sign-off run, on its 1.6:1 outline, had passed
+  every check that had reported (timing, electrical, clocks, placement,
+  routing, LVS, grid, IR, power, bench, gate-level simulation, coverage,
+  equivalence, crossings) when the session ended; its DRC and mutant steps
+  had not finished. The top has not been rebuilt on that outline. The top's whole sign-off run fails on
   shift-mode hold, the scan_en tree's slew, two exceptions, the level check
   and the missing run record.
 - Flat hold misses on the scan-in paths at the top (up to -35 ps), and the
