@@ -28,4 +28,5 @@ top_scan_chains               top      detailed place    +3.4         0         
 top_global_route              top      global route      +21.3        0           +10.7       1           n/a    7,776
 top_clock_tree                top      detailed route    +1.2         0           +12.2       1           0      7,868
 top_first_signoff             top      sign-off          +3.1         0           -69.7       1           0      7,777
+top_first_signoff             top      sign-off, part    +34.7        0           +10.0       1           n/a    7,431
 ============================  =======  ================  ===========  ==========  ==========  ==========  =====  ===========

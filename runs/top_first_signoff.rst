@@ -76,20 +76,32 @@ After the fixes
 ---------------
 
 The top was built again with the fixed SDCs and flow, and checked with ``--only`` on the timing,
-electrical, layout and logic groups (the record of that check is below). Detailed routing again
-ended with no violation and one global-route track over on one gcell edge.
+electrical, layout and logic groups. That check read the functional setup 23 ps worse than the flow
+on the paths from ``trN_rsp_ready`` into ``u_rsp_xbar.credit_owed`` (-23.3 ps at SS, 23 ends, while
+the flow read +1.6 ps), so routed repair now keeps 25 ps of setup in hand
+(``routed_setup_margin``), and the layout was built and checked once more. The ``[[crossing]]``
+entry for the resets in shift mode was dropped, since they are now constant there.
 
-========================================  ==============  ==============
-Figure                                    First run       Fixed layout
-========================================  ==============  ==============
-Flow setup slack, SS, extracted           +1.2 ps         +1.6 ps
-Flow hold slack, SS and FF                +12.2 ps        +12.5 ps
-Top registers, SS (flow)                  454 to 482 ps   449 to 501 ps
-Flat skew estimate, SS / FF (flow)        83 / 40 ps      96 / 41 ps
-Input ports buffered by hand              0               33
-========================================  ==============  ==============
+=====================================  ==============  ==============
+Figure (sign-off timing)               First run       Fixed layout
+=====================================  ==============  ==============
+Setup slack, func SS / TT / FF         +3.1 / +164.9   +34.7 / +183.8
+                                       / +248.7 ps     / +264.2 ps
+Hold slack, func SS / TT / FF          +32.4 / +20.5   +22.7 / +15.2
+                                       / +12.1 ps      / +10.0 ps
+Hold slack, shift SS / TT / FF         -69.7 / -59.1   +22.7 / +15.2
+                                       / -49.7 ps      / +10.0 ps
+Pins over their slew limit, SS         120             0
+Input ports without a buffer           26              0
+Flow setup / hold slack, SS            +1.2 / +12.2    +30.3 / +10.1
+Flat skew estimate, SS / FF (flow)     83 / 40 ps      96 / 41 ps
+=====================================  ==============  ==============
 
-DRC, LVS, power, IR drop, the bench, gate-level simulation, coverage and mutants were not run again
-on the fixed layout. The flat measurement of skew and insertion across the whole block, the flat
+Structure, design, equivalence, crossings, placement, grid, macros, routing, parasitics, corners,
+clocks (latency 453 ps, skew 41.0 ps of the top's own registers, clock slew 34.9 ps), sdc and
+constrained passed on the fixed layout. Slack, electrical and exceptions failed only on the pending
+rows that the fixes had emptied, and those rows are gone. Levels is open, because the slice's own
+whole run on the same GDS says FAIL. DRC, LVS, power, IR drop, the bench, gate-level simulation, coverage and mutants were not
+run again on it. The flat measurement of skew and insertion across the whole block, the flat
 timing with every slice copy and the scan shift simulation have not been run yet. Every figure
 rests on the SRAM's typical-only view and the slice's Liberty model, so all are estimates.

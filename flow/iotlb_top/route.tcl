@@ -16,9 +16,11 @@ global_route -congestion_report_file $reports/6_route.congestion.rpt
 detailed_route -output_drc $reports/6_route.drc.rpt \
   -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer -verbose 1
 
-# repair setup and hold on extracted parasitics, routing each round again
+# Repair setup and hold on extracted parasitics, routing each round again. Setup keeps a margin in
+# hand, because sign-off read the port paths into the response credits 25 ps worse than this stage.
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $extraction_rules]
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $extraction_rules]
 
 # Fill the rows with filler cells alone, since decap cells added after routing can break
 # spacing to the wires.

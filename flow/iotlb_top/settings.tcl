@@ -56,4 +56,5 @@ set bottom_routing_layer M2
 set top_routing_layer M7
 set adjusted_layers M2-M6
 set routing_adjustment 0.05
+set routed_setup_margin 25
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

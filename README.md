@@ -74,9 +74,12 @@ Open (each is in `signoff/pending` with its figure):
   every check that had reported (timing, electrical, clocks, placement,
   routing, LVS, grid, IR, power, bench, gate-level simulation, coverage,
   equivalence, crossings) when the session ended; its DRC and mutant steps
-  had not finished. The top has not been rebuilt on that outline. The top's whole sign-off run fails on
+  had not finished. The top has not been rebuilt on that outline. The top's whole sign-off run failed on
   shift-mode hold, the scan_en tree's slew, two exceptions, the level check
-  and the missing run record.
+  and the missing run record; after fixes in the constraints and flow, a
+  partial re-check of the rebuilt top meets timing in both modes at every
+  corner (setup +34.7 ps SS, hold +10.0 ps FF), but DRC, LVS, IR, power and
+  the flat checks were not run again on it (`runs/top_first_signoff.rst`).
 - Flat hold misses on the scan-in paths at the top (up to -35 ps), and the
   shift mode's removal check on `apb_presetn` at the top.
 - Cell counts stay below the plan with 4 ways (5 ways would need 80 macros
