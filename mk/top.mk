@@ -109,8 +109,9 @@ top-global-route: $(TOP_DIR)/5_global_route.odb
 top-route: $(TOP_DIR)/6_route.odb $(TOP_DIR)/routed.png
 top-views: $(TOP_VIEWS) $(TOP_VIEW_DIR)/$(TOP).gds
 
-# constraints and taps of the placed top against the specification's limits
-top-early: $(TOP_DIR)/3_place.odb
+# constraints and taps of the placed top against the specification's limits; sign-off times
+# every corner, so the slice's view of each corner is made first
+top-early: $(TOP_DIR)/3_place.odb $(foreach corner,SS FF TT,$(SLICE_VIEW_DIR)/$(SLICE)_$(corner).lib)
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/3_place.def
 
 # Full sign-off of the routed top. It needs the slice's own run on the same GDS and RTL.

@@ -28,9 +28,9 @@ run_check() {
 mkdir -p build/ci
 jobs="${CI_JOBS:-8}"
 
-# check the sources, bench and mutants at both levels
-run_check slice-function signoff run signoff/iotlb_slice.toml -j "${jobs}" --only lock,design,bench,mutants --out build/ci/slice-function
-run_check top-function signoff run signoff/iotlb_top.toml -j "${jobs}" --only lock,design,bench,mutants --out build/ci/top-function
+# check the sources, bench, coverage and mutants at both levels
+run_check slice-function signoff run signoff/iotlb_slice.toml -j "${jobs}" --only lock,design,bench,coverage,mutants --out build/ci/slice-function
+run_check top-function signoff run signoff/iotlb_top.toml -j "${jobs}" --only lock,design,bench,coverage,mutants --out build/ci/top-function
 
 # check the reference model
 run_check model-selftest make model-selftest
