@@ -134,8 +134,14 @@ check-scan-shift:
 	  --simulator "$(call simulate_netlist,scan_shift_tb)" --top iotlb_top --cell-models $(CELL_MODELS) \
 	  $(TOP_NETLIST) $(SLICE_NETLIST) $(SIM_MODELS))
 
+# supply drop of the slice and the top together, from their whole sign-off runs
+.PHONY: check-ir-sum
+check-ir-sum:
+	$(call run_check,check_ir_sum,$(PYTHON) scripts/check_ir_sum.py \
+	  --slice $(SLICE_SIGNOFF_OUT)/report.json --top $(TOP_SIGNOFF_OUT)/report.json)
+
 OWN_CHECKS := check-reset-xstate check-reset-xstate-netlist check-vt-share check-utilization check-channels \
-  check-flat-timing check-clock-tree check-idle-power check-scan-shift
+  check-flat-timing check-clock-tree check-idle-power check-scan-shift check-ir-sum
 
 # Run every check, even after one fails, and fail at the end.
 .PHONY: own-checks
@@ -188,4 +194,6 @@ own-checks-faults:
 	  --out $(FAULTS_DIR)/scan_shift --simulator "$(call simulate_netlist,scan_shift_tb)" --top tiny_scan \
 	  --clocks clk --high "rst_n scan_en scan_mode" --cell-models $(CELL_MODELS) \
 	  tests/cases/scan_shift/cut_chain.v sim/ICGx1_ASAP7_75t_R.sv)
+	$(call expect_failure,check_ir_sum,drop over 3.0% on VDD,$(PYTHON) scripts/check_ir_sum.py \
+	  --slice tests/cases/ir_sum/slice.json --top tests/cases/ir_sum/top.json)
 	@echo "own-checks-faults: PASS every check failed on its bad input"

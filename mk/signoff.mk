@@ -2,9 +2,12 @@
 
 .PHONY: signoff slice-signoff
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
+
 # Run the whole sign-off of the routed slice; the top's levels check needs it on the same GDS and RTL.
 slice-signoff: $(SLICE_DIR)/6_route.odb $(SLICE_DIR)/views/$(SLICE).gds
-	signoff run signoff/$(SLICE).toml -j 8 --out $(BUILD)/signoff/$(SLICE)
+	signoff run signoff/$(SLICE).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SLICE)
 
 # Rebuild every level to GDS, sign each off, then run the project's own checks; report every failure at the end.
 signoff:

@@ -116,4 +116,4 @@ top-early: $(TOP_DIR)/3_place.odb $(foreach corner,SS FF TT,$(SLICE_VIEW_DIR)/$(
 
 # Full sign-off of the routed top. It needs the slice's own run on the same GDS and RTL.
 top-signoff: $(TOP_DIR)/6_route.odb $(TOP_VIEW_DIR)/$(TOP).gds
-	signoff run signoff/$(TOP).toml -j 8 --out $(BUILD)/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)

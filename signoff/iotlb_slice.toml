@@ -58,3 +58,8 @@ output_ns = [0.0, 0.3]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Power and drop over the workload's full-load window, which the bench prints
+[power]
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"

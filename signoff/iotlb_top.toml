@@ -88,9 +88,12 @@ from = ["scan_in"]
 modes = ["func"]
 reason = "the chains carry data only in shift mode"
 
+# Power and drop are taken over the workload's full-load window, which the bench prints.
 # Bumps: VSS at (14 + 50i, 19 + 50j) um, VDD 25 um further in x and y, as flow/iotlb_top/settings.tcl
 # places the M8 and M9 straps. Each is three points on the M9 strap under its 16 um pad, one line a bump.
 [power]
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
 sources.VDD = [
   ["M9", 39.0, 38.0], ["M9", 39.0, 44.0], ["M9", 39.0, 50.0],
   ["M9", 39.0, 88.0], ["M9", 39.0, 94.0], ["M9", 39.0, 100.0],
