@@ -1043,10 +1043,52 @@ Size estimates
 The ways per set move the size most. ``WAYS`` is chosen after the first
 synthesis of each level, within 3 to 5, to come nearest the planned size.
 
-.. note::
+Synthesis at the slow corner, with registers kept, gave these counts at
+4 ways:
 
-   Synthesis counts. This paragraph is filled in from the first synthesis of
-   each level with the cell counts and the chosen ``WAYS``.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Cells
+     - Registers
+   * - ``iotlb_slice``
+     - 15,201
+     - 3,657
+   * - ``iotlb_top``, own cells
+     - 27,820
+     - 7,203
+
+The slice stays below the planned 22,000 cells at every legal ``WAYS``
+(about 13,100 at 3 ways and 16,700 at 5). Five ways would also need 80
+macros against the 64 of the specification, so ``WAYS`` stays at 4. The
+top's own logic is about 1.5 times the plan, mostly in the context match of
+four ports, the 32 landing entries and the spine registers. Neither level
+was padded or cut to reach a size.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 2bb2a7c, and ``rtl/`` has not changed since.
+The layout that the freeze was declared on has these outlines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Outline
+     - Size
+   * - Slice die
+     - 165.888 x 103.680 um (1.6:1)
+   * - Slice core
+     - 161.568 x 99.360 um
+   * - Top die
+     - 693.648 x 263.520 um
+
+A later change to the RTL needs a reason from a sign-off report, a review
+finding or a failing test, and is recorded in ``runs/`` with that report or
+test.
 
 Model-checking results
 ======================

@@ -61,7 +61,8 @@ check-channels:
 # Flat timing of the top with every slice copy, one session for each mode and corner. It needs
 # sign-off's final netlists and extractions at both levels; the estimate target times the latest
 # placed netlists without parasitics and with ideal clocks.
-STA = sta -no_splash -threads $(THREADS) -exit
+STA = sta -no_splash -threads $(FLAT_THREADS) -exit
+FLAT_THREADS ?= 2
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 SLICE_SIGNOFF_OUT := $(BUILD)/signoff/iotlb_slice
@@ -69,19 +70,24 @@ TOP_SIGNOFF_OUT := $(BUILD)/signoff/iotlb_top
 FLAT_FINAL := $(SLICE_SIGNOFF_OUT)/layout/final.v $(TOP_SIGNOFF_OUT)/layout/final.v \
   $(foreach corner,$(FLAT_CORNERS),$(SLICE_SIGNOFF_OUT)/parasitics/$(corner).spef $(TOP_SIGNOFF_OUT)/parasitics/$(corner).spef)
 
-# One session for each mode and corner of a flat script. An empty SPEF switch leaves out parasitics.
+# One session for each mode and corner of a flat script, all four side by side. An empty SPEF
+# switch leaves out parasitics. A session that leaves no exit status counts as failed.
 # $(call flat_sessions,NAME,SCRIPT,SLICE_NETLIST,TOP_NETLIST,SPEF_SWITCH,REPORT_FOLDER)
 define flat_sessions
 	@mkdir -p $(6)
-	@failed=""; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  echo "$(1): session $$mode $$corner, log in $(6)/$$mode.$$corner.log"; \
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  echo "$(1): session $$mode $$corner started, log in $(6)/$$mode.$$corner.log"; \
+	  rm -f $(6)/$$mode.$$corner.status; \
 	  libs="$(KIT_LIBS_SS)"; [ $$corner = FF ] && libs="$(KIT_LIBS_FF)"; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/iotlb_top.$$mode.sdc \
-	  FLAT_SLICE_NETLIST=$(3) FLAT_TOP_NETLIST=$(4) FLAT_REPORT=$(6)/$$mode.$$corner.paths.rpt \
-	  FLAT_TOP_SPEF=$(if $(5),$(TOP_SIGNOFF_OUT)/parasitics/$$corner.spef) \
-	  FLAT_SLICE_SPEF=$(if $(5),$(SLICE_SIGNOFF_OUT)/parasitics/$$corner.spef) \
-	  $(STA) $(2) > $(6)/$$mode.$$corner.log 2>&1 || failed="$$failed $$mode/$$corner"; \
+	  ( FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/iotlb_top.$$mode.sdc \
+	    FLAT_SLICE_NETLIST=$(3) FLAT_TOP_NETLIST=$(4) FLAT_REPORT=$(6)/$$mode.$$corner.paths.rpt \
+	    FLAT_TOP_SPEF=$(if $(5),$(TOP_SIGNOFF_OUT)/parasitics/$$corner.spef) \
+	    FLAT_SLICE_SPEF=$(if $(5),$(SLICE_SIGNOFF_OUT)/parasitics/$$corner.spef) \
+	    $(STA) $(2) > $(6)/$$mode.$$corner.log 2>&1; echo $$? > $(6)/$$mode.$$corner.status ) & \
+	done; done; wait; \
+	failed=""; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  grep -E "^($(1)|FIGURE|Error)" $(6)/$$mode.$$corner.log | grep -v ": reading"; \
+	  [ "$$(cat $(6)/$$mode.$$corner.status 2>/dev/null)" = 0 ] || failed="$$failed $$mode/$$corner"; \
 	done; done; \
 	if [ -n "$$failed" ]; then echo "$(1): FAIL in$$failed"; exit 1; fi; echo "$(1): PASS"
 endef
