@@ -219,9 +219,10 @@ module iotlb_slice_in
 
   assign busy = input_valid | (|queue_valid) | req_credit;
 
-  // The sweep must never be refused four slots in a row.
+  // The sweep must never be refused four slots in a row. The check stays off until the reset
+  // is known to be low, because the slice's reset comes through a spine register that starts unknown.
   sweep_slot_guaranteed : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset !== 1'b0)
     !(sweep_request && !sweep_grant
       && $past(sweep_request && !sweep_grant)
       && $past(sweep_request && !sweep_grant, 2)
