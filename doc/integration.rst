@@ -163,11 +163,10 @@ every clock gate.
 Hand-off views
 ==============
 
-The Makefile builds these views from a clean checkout with the installed
-tools, each for the slow, typical and fast corners where a corner applies.
-Until both levels are routed, only the slice's LEF and Liberty exist
-(``make slice-views``), written from its placed layout for the top's own
-flow.
+The Makefile builds these views from the routed layouts of a clean
+checkout with the installed tools (``make slice-views`` and ``make
+top-views``). Each Liberty view is written in a timer session of its own,
+with only its corner's libraries loaded.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +175,8 @@ flow.
    * - View
      - Contents
    * - GDS
-     - The top with the slice GDS and the SRAM macros merged in
+     - The top with the slice GDS merged in. The SRAM macros stay empty
+       cells, because the PDK gives them an abstract and no layout
    * - LEF
      - The abstract, with pins on their edges and the M8 and M9 power
        straps
@@ -184,10 +184,11 @@ flow.
      - One timing model per corner, written from constraints without a
        driving cell on the clock port
    * - Netlist
-     - The routed Verilog netlist of the top, with the slice as a module
-       of its own
+     - The routed Verilog netlists of the top and of the slice. The top's
+       instantiates the slice as a cell eight times
    * - SPEF
-     - Parasitics of the top and of the slice, per corner
+     - Parasitics of the routed top. The PDK has one extraction rule set,
+       so one file serves every corner
    * - SDC
      - The constraints of the ``func`` and ``shift`` modes
 

@@ -1070,7 +1070,9 @@ was padded or cut to reach a size.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 2bb2a7c, and ``rtl/`` has not changed since.
+The RTL is frozen at commit bf4f327. Its only change after commit 2bb2a7c is the
+disable condition of one assertion (``runs/reset_xstate_assertion.rst``), and no
+synthesized logic changed.
 The layout that the freeze was declared on has these outlines:
 
 .. list-table::

@@ -106,6 +106,7 @@ $(SLICE_VIEWS): $(SLICE_DIR)/6_route.odb $(SLICE_DIR)/views/$(SLICE).views.sdc $
 $(SLICE_VIEWS): STAGE_SCRIPT := $(SLICE_FLOW)/views.tcl
 $(SLICE_VIEWS): STAGE_INPUT := $(SLICE_DIR)/6_route.odb
 $(SLICE_VIEWS): SDC := $(SLICE_DIR)/views/$(SLICE).views.sdc
+$(SLICE_VIEWS): export KIT_LIBS_FAST :=
 $(SLICE_DIR)/views/$(SLICE).lef $(SLICE_DIR)/views/$(SLICE)_SS.lib: KIT_LIBS := $(KIT_LIBS_SS)
 $(SLICE_DIR)/views/$(SLICE)_FF.lib: KIT_LIBS := $(KIT_LIBS_FF)
 $(SLICE_DIR)/views/$(SLICE)_TT.lib: KIT_LIBS := $(KIT_LIBS_TT)

@@ -48,7 +48,7 @@ $(eval $(call layout_stage,$(TOP_DIR),6_route,$(TOP_FLOW)/route.tcl,$(TOP_DIR)/5
   $(TOP_COMMON) $(TOP_SDC) $(TOP_FLOW)/tree_report.tcl))
 
 # the tree and routing stages repair hold at the fast corner too
-$(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_global_route.odb $(TOP_DIR)/6_route.odb: export KIT_LIBS_FAST := $(TOP_LIBS_FF)
+$(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_global_route.odb $(TOP_DIR)/6_route.odb: private export KIT_LIBS_FAST := $(TOP_LIBS_FF)
 
 # Hand-off views of the routed block. Their constraints leave out the drivers, which the model
 # would count into every arc, and the block-wide derates, which the parent applies itself.
@@ -66,6 +66,7 @@ $(TOP_VIEWS): STAGE_INPUT := $(TOP_DIR)/6_route.odb
 $(TOP_VIEWS): SDC := $(TOP_VIEW_SDC)
 $(TOP_VIEWS): KIT_LEFS := $(TOP_LEFS)
 $(TOP_VIEWS): KIT_LIBS := $(TOP_LIBS_SS)
+$(TOP_VIEWS): export KIT_LIBS_FAST :=
 $(TOP_VIEW_DIR)/$(TOP)_FF.lib: KIT_LIBS := $(TOP_LIBS_FF)
 $(TOP_VIEW_DIR)/$(TOP)_TT.lib: KIT_LIBS := $(TOP_LIBS_TT)
 
