@@ -10,12 +10,45 @@ SRAM write data, in miss-queue entries that only a full queue reaches, and in th
 The testbench checked every answer against the page tables, but it seldom asked whether an
 answer had to be a hit, and it never filled every way of every set.
 
-Change
-------
+Two rounds of changes followed. Every check that they add is made at the ports against the
+specification and the reference page tables. The RTL is unchanged and no earlier check was
+relaxed. The draw depends only on the RTL, so both rounds faced the same mutants.
 
-A twelfth run, ``+test=array +seed=11``, is added to ``design.json`` and
-``designs/iotlb_slice.json``. Every check in it is made at the ports against the specification
-and the reference page tables. The RTL is unchanged and no earlier check was relaxed.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 20 20
+
+   * - Draw
+     - Bar
+     - First bench
+     - Whole-array run
+     - Second round
+   * - Top, all modules
+     - 26 of 30
+     - 20
+     - 22
+     - 26
+   * - Top, control logic
+     - 14 of 20
+     - 13
+     - 18
+     - 19
+   * - Slice, all modules
+     - 26 of 30
+     - 16
+     - 25
+     - 26
+   * - Slice, control logic
+     - 14 of 20
+     - 16
+     - 17
+     - 17
+
+Whole-array run
+---------------
+
+A twelfth run, ``+test=array +seed=11``, was added to ``design.json`` and
+``designs/iotlb_slice.json``.
 
 .. list-table::
    :header-rows: 1
@@ -52,54 +85,111 @@ and the reference page tables. The RTL is unchanged and no earlier check was rel
 
 The walker model gained a newest-first order for held walks. Loop bounds around waits are held in
 variables, because the simulator otherwise unrolls them and the bench's C++ grows past what the
-compiler builds in reasonable time.
+compiler builds in reasonable time. The run caught top mutants 5, 11, 94, 98, 101, 102 and 107,
+and slice mutants 0, 3, 6, 11, 12, 15, 17, 19, 27 and 98. For example, mutant 11 (bit 42 of the
+way 3 data write stuck at 0 in slice 2) ended with::
 
-Results
--------
+  ERROR ... [array] port 3 tag 3bc pasid 81003 vpn ab9575803 access 0001 accepted at 8398:
+    seen status 00 ppn 4c4fb2c03 perm 7 attr 1 size 1; expected (version 1..1) translation ...
 
-The new run passes on the current RTL, and so do the other eleven. With the flags of
-``tools/sim.mk`` the twelve runs take about 37 s in the simulator, 7.4 s of them for the new run.
-Sign-off's own build took 16.9 s for all twelve (4.0 s for the new run). The bench's C++ takes
-about 10 minutes to compile.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 18 18 18
-
-   * - Draw
-     - Bar
-     - Before
-     - After
-   * - Top, all modules
-     - 26 of 30
-     - 20
-     - 22
-   * - Top, control logic
-     - 14 of 20
-     - 13
-     - 18
-   * - Slice, all modules
-     - 26 of 30
-     - 16
-     - 25
-   * - Slice, control logic
-     - 14 of 20
-     - 16
-     - 17
-
-The control draws now pass for both levels. The draws over all modules still fail::
+The draws over all modules still failed at both levels::
 
   FAIL  mutants      1 of 2 items passed, 1244 s
           fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent, 1 set aside)
   FAIL  mutants      1 of 2 items passed, 737 s
           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
 
-The first is the top and the second the slice. The new run caught top mutants 5, 11, 94, 98, 101,
-102 and 107, and slice mutants 0, 3, 6, 11, 12, 15, 17, 19, 27 and 98. For example, mutant 11
-(bit 42 of the way 3 data write stuck at 0 in slice 2) ended with::
+Second round
+------------
 
-  ERROR ... [array] port 3 tag 3bc pasid 81003 vpn ab9575803 access 0001 accepted at 8398:
-    seen status 00 ppn 4c4fb2c03 perm 7 attr 1 size 1; expected (version 1..1) translation ...
+Four survivors had a port-visible effect that no test reached, and each got a test.
+
+A merged entry that copies the fill bus (top 23 and 29, entry 2 of slice 5 and entry 6 of slice
+0) gives a wrong answer only when a lookup merges into a primary whose fill has arrived and a fill
+for another entry of the slice has come after it. The walker model can now release held walks by
+page, in a given order. In ``test=review``, every slice holds 2 to 7 walks, so that the next
+lookup takes each of the entries 2 to 7, releases the fills of the first two pages on successive
+cycles and looks the first page up again one cycle later. In a trial run over leads of -4 to 4
+cycles, leads of -2 to 3 caught both mutants, so 1 cycle leaves margin both ways. The 48 trials
+take about 2,500 cycles.
+
+A stuck pseudo-LRU node (top 3, node 2 of set 80 in slice 7) is seen only when the true victim
+is on the node's other side. The array run now follows its two eviction rounds with three more,
+in which all four ways of a set are touched in an order that makes a chosen way the victim, one
+that has not yet been a victim in that set. Each round's hits check the previous round's
+install, and a last pass of four hits per set checks the final one. Every way of every set is
+then a victim at least once. The three rounds and the last pass take about 11,000 cycles.
+
+A slice that reports a flush done early (top 26, covered bit 17 of slice 3) leaves a stale entry
+only if the top then reuses the ID while that slice has not swept it. ``test=review`` now ends
+with a recycle of 31 context IDs while one slice sweeps behind the others, once for slice 3 and
+once for slice 4. After a core reset, one PASID and 31 owners fill the context table, each owner
+with a page in the slow slice at sets 225 to 255. All 31 owners are invalidated by PASID, so the
+first ID starts a pass and the others join the next. Three ports then keep the slow slice busy
+with 600 hits while the fourth sends four new PASIDs, each looking up all 31 pages. A new PASID
+that got an ID before the slow slice swept it would hit the old owner's entry. Each recycle
+takes about 2,100 cycles.
+
+Passes that start with nothing to sweep (slice 24) delay every range that follows. With no ID
+flushing, a range starts its own pass, and with the ports closed the sweep takes a slot in every
+cycle, so the range must complete within one pass of 256 sets and its handshakes. The three
+ranges of the array run now wait until ``STATUS`` shows no ID flushing, and each must complete
+within 288 cycles of its transfer. The unchanged RTL took 271 cycles for each. The interface
+document states the one-pass rule only for a range that meets a sweep, so this bound is derived
+from the sweep and slot rules rather than given as a number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Mutant
+     - Run
+     - First error
+   * - top 3
+     - ``test=array``
+     - ``eviction round 5, slice 7 set 80 page 2: status 00, expected 01``
+   * - top 23
+     - ``test=review``
+     - ``port 1 tag 417 pasid 81006 vpn 000844728 ... seen status 01 ppn b9b2b8d55``
+   * - top 26
+     - ``test=review``
+     - ``port 3 tag c80 pasid 8126c vpn 0008b03f1 ... seen status 00 ppn af46e33f4``
+   * - top 29
+     - ``test=review``
+     - ``port 0 tag 00b pasid 81006 vpn 000807f28 ... seen status 01 ppn 83408c488``
+   * - slice 24
+     - ``test=array``
+     - ``range of size 1 with no sweep under way took 324 cycles, over one pass (288)``
+
+The extra eviction rounds also caught top 104, a per-set clock gate held open. Both draws over
+all modules now pass, and each mutant check fails only on the pending row that the draw no
+longer needs. The top (``build/signoff/tbwork_mutants_top``) reported::
+
+  FAIL  mutants      2 of 3 items passed, 1198 s
+          fail pending/all: nothing fails under the pending row iotlb_top:mutants:all: remove the row
+  all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+  control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+and the slice (``build/signoff/tbwork_mutants_slice``)::
+
+  FAIL  mutants      2 of 3 items passed, 624 s
+          fail pending/all: nothing fails under the pending row iotlb_slice:mutants:all: remove the row
+  all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+  control: 85 % (at least 70), 17 of 20 caught (2 others proved equivalent, 1 set aside)
+
+Run time
+--------
+
+Sign-off's bench check (``--only design,bench``) passes all twelve runs, which take 22.3 s in its
+build against 16.9 s before. The array run grew from 4.0 s to 7.6 s and the review run from
+about 1.0 s to 1.8 s. In the simulator the twelve runs print ``BENCH PASS`` in 41 s with two
+threads each. The review run now takes 11,547 cycles and the array run 30,619.
+
+Every run that starts from unknown register values also ends with exit status 1 in the
+simulator, before and after this change, because the slice's sweep-slot assertion fires once per
+slice at the first clock edge (time 556 ps), when the slice's own reset register is still
+unknown. Only ``test=min_reset``, which starts from random two-state values, exits cleanly. The
+assertion holds at every later edge of every run.
 
 Remaining survivors
 -------------------
@@ -112,41 +202,30 @@ Remaining survivors
      - Reason it survives
    * - top 2
      - ``clear_req`` is high outside ``CLEAR`` instead of inside it, so the slices clear on its
-       rise as the unit leaves ``CLEAR``. That is still before ``inv_cpl_valid``, and the
-       lookups taken at completion walk as they should.
-   * - top 3
-     - One pseudo-LRU node of one set is stuck. That set's access orders never made the other
-       child of that node the victim. A second eviction round per set would reach it.
+       rise as the unit leaves ``CLEAR``. That is still before ``inv_cpl_valid``, which comes
+       a few cycles earlier than with the correct RTL, and the lookups taken at completion walk
+       as they should.
    * - top 12, slice 1
      - The range compare of a miss-queue entry. An invalidation acts only after the block has
-       drained, so no entry is open when the compare matters.
+       drained, so an entry is still open during a range only while its install waits for a
+       slot, and the sweep clears what such an install writes in a set that the pass has not
+       yet reached. A missed mark (top 12) would show only if the install were written after
+       the pass had left its set, which needs several installs queued as the pass starts. No
+       test builds that. Slice 1 only adds marks, which the specification allows, because a
+       range sweep may mark every entry still in the queue.
    * - top 18
      - One term of the slice's root clock-gate enable is stuck at 1. It only keeps the clock
        running.
-   * - top 23, 29
-     - A merged entry copies the fill bus instead of its filled primary. This shows only when a
-       lookup merges into a primary whose fill has arrived while another fill is on the bus.
-       No test times that for every entry of every slice yet.
-   * - top 26
-     - One covered bit of one slice's sweep toggles, so that slice can report a flush done
-       early. The stale entry is seen only if that slice sweeps later than the others and the
-       same ID is then given to a PASID that looks up the same page. No test sets that up.
    * - top 27, slice 2, slice 10
-     - Round-robin order of walk requests or installs among waiting entries. The order is not
-       specified and every entry is still served.
-   * - top 104
-     - The clock gate of one set is always open, so that set also takes the valid and
-       pseudo-LRU writes of other sets. In this run its state still agreed with the model at
-       every check. Like top 3, it would need more eviction rounds.
+     - Round-robin order of walk requests or installs among waiting entries. The order is free
+       and every entry is still served.
    * - top 105
      - An entry may retire while its answer waits in the answer register. The register holds
        the answer by value, so the port sees the same answer.
    * - slice 4
      - A slice clears its valid bits in every cycle while ``clear_req`` is high, not once.
-       The ports are closed for the whole clear.
-   * - slice 24
-     - Sweep passes start with nothing to sweep. They only take free slots, and the workload
-       still measured 3,426 lookups per 1,000 cycles.
+       The first clear already marks every open miss entry not to be installed, and the ports
+       stay closed until the acknowledge falls, so the repeats find nothing left to remove.
    * - slice 106
      - ``e3_install_read`` is set during reset. The first edge after reset reloads it, and
        what it feeds is itself reset.
@@ -160,9 +239,8 @@ Remaining survivors
 Not checked
 -----------
 
-Only one pseudo-LRU victim per set is checked after the fifth page, so a stuck node in a single
-set is caught only when that set's order makes the other child the victim. A second and third
-eviction round would cost about 2,100 cycles each. No test merges a lookup into every miss-queue
-entry after its primary's fill with another fill on the bus. No test recycles each of the 32
-context IDs while one slice sweeps behind the others. The mutant runs were made once each, with
-the default seed of the draw.
+The recycle runs for slices 3 and 4 only, and recycles 31 of the 32 IDs, because one PASID
+carries the load. The merge trials use one lead of the lookup against the two fills, and the
+primary is always the first page held. The range bound is checked only for the three ranges of
+the array run, where no ID is flushing. The mutant runs were made once each, with the default
+seed of the draw.
