@@ -299,9 +299,9 @@ same answer.
 
 A miss entry answers its requests, one per cycle, from the cycle after its
 fill has arrived, and it stays in the queue until its install has been written. A
-clear, a page invalidate or a range sweep marks every entry still in the
-queue not to be installed, answered or not, and the write slot checks that
-mark. An install that comes after an invalidation's drain therefore cannot
+clear marks every entry still in the queue not to be installed, answered or
+not. A page invalidate or a range sweep marks every such entry of its
+context ID whose page it covers. The write slot checks that mark. An install that comes after an invalidation's drain therefore cannot
 bring back a translation that the invalidation removed.
 It is freed when every request is answered, its install is written or
 refused, and its open window has ended.
@@ -494,7 +494,11 @@ because no entry can be hit under its old ID. Then the unit pulses
 ``inv_cpl_valid`` and reopens the ports. A PASID invalidation completes
 without waiting for the sweep, because the PASID can no longer reach its old
 ID. Because the ports are closed while the unit acts, no lookup runs during
-a range sweep.
+a range sweep, and the sweep takes every slot. A range invalidation
+accepted with no request outstanding and no sweep under way therefore
+completes within 288 cycles of its acceptance: one pass of 256 sets at a set
+a cycle, and at most 32 cycles for the context look-up and the handshakes
+across the spine.
 
 Every command from the top to a slice is either a level held until the slice
 acknowledges it (clear, range, flush mask) or a valid that opens the slice's
