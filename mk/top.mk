@@ -115,6 +115,6 @@ top-views: $(TOP_VIEWS) $(TOP_VIEW_DIR)/$(TOP).gds
 top-early: $(TOP_DIR)/3_place.odb $(foreach corner,SS FF TT,$(SLICE_VIEW_DIR)/$(SLICE)_$(corner).lib)
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/3_place.def
 
-# Full sign-off of the routed top. It needs the slice's own run on the same GDS and RTL.
-top-signoff: $(TOP_DIR)/6_route.odb $(TOP_VIEW_DIR)/$(TOP).gds
+# Full sign-off of the routed top at every corner. It needs the slice's own run on the same GDS and RTL.
+top-signoff: $(TOP_DIR)/6_route.odb $(TOP_VIEW_DIR)/$(TOP).gds $(foreach corner,SS FF TT,$(SLICE_VIEW_DIR)/$(SLICE)_$(corner).lib)
 	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
