@@ -195,8 +195,8 @@ with only its corner's libraries loaded.
 What is not signed off
 ======================
 
-.. note::
-
-   Sign-off status. This section lists the checks that have not yet passed
-   at either level, with their figures, and is completed from the last
-   sign-off run.
+The slice passes its whole sign-off run. The top's run fails only on its
+static supply drop, 2.74% on VDD and 2.71% on VSS against the top's 2%, so
+the sum with the slice's own drop is 3.31% against 3% per rail. Both figures
+rest on the SRAM's typical-only power view. ``signoff/pending`` lists the
+items with their figures, and ``runs/release_signoff.rst`` gives the run.

@@ -29,4 +29,6 @@ top_global_route              top      global route      +21.3        0         
 top_clock_tree                top      detailed route    +1.2         0           +12.2       1           0      7,868
 top_first_signoff             top      sign-off          +3.1         0           -69.7       1           0      7,777
 top_first_signoff             top      sign-off, part    +34.7        0           +10.0       1           n/a    7,431
+release_signoff               slice    sign-off          +110.8       0           +7.8        0           0      2,784
+release_signoff               top      sign-off          +19.4        0           +12.5       0           0      not kept
 ============================  =======  ================  ===========  ==========  ==========  ==========  =====  ===========

@@ -1,0 +1,46 @@
+name,figure,value
+iotlb_slice,bench_churn_interval_cycles,128
+iotlb_slice,bench_flushing_percent,100
+iotlb_slice,bench_full_end_ns,13898
+iotlb_slice,bench_full_start_ns,2740
+iotlb_slice,bench_hit_latency_cycles,7
+iotlb_slice,bench_idle_end_ns,15781
+iotlb_slice,bench_idle_start_ns,14670
+iotlb_slice,bench_lookups_per_kcycle,3426
+iotlb_slice,bench_walker_latency_mean_cycles,40
+iotlb_slice,bench_window_cycles,10044
+iotlb_slice,cell_area_um2,2784.08
+iotlb_slice,core_area_um2,16053.4
+iotlb_slice,die_area_um2,17199.3
+iotlb_slice,excepted_endpoints,0
+iotlb_slice,exceptions,2
+iotlb_slice,hold_slack_ns,0.007762
+iotlb_slice,period_ns,1.111
+iotlb_slice,power_mw,23.0687
+iotlb_slice,setup_slack_ns,0.110775
+iotlb_slice,synth_cells,15193
+iotlb_slice,timed_endpoints,16308
+iotlb_slice,wire_length_um,150155
+iotlb_top,bench_churn_interval_cycles,128
+iotlb_top,bench_flushing_percent,100
+iotlb_top,bench_full_end_ns,13898
+iotlb_top,bench_full_start_ns,2740
+iotlb_top,bench_hit_latency_cycles,7
+iotlb_top,bench_idle_end_ns,15781
+iotlb_top,bench_idle_start_ns,14670
+iotlb_top,bench_lookups_per_kcycle,3426
+iotlb_top,bench_walker_latency_mean_cycles,40
+iotlb_top,bench_window_cycles,10044
+iotlb_top,cell_area_um2,7946.3
+iotlb_top,core_area_um2,37456
+iotlb_top,die_area_um2,182790
+iotlb_top,excepted_endpoints,1040
+iotlb_top,exceptions,17
+iotlb_top,hold_slack_ns,0.012537
+iotlb_top,max_delays_ns,1.1
+iotlb_top,period_ns,1.111
+iotlb_top,power_mw,197.335
+iotlb_top,setup_slack_ns,0.019368
+iotlb_top,synth_cells,27604
+iotlb_top,timed_endpoints,33090
+iotlb_top,wire_length_um,911430
