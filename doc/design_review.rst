@@ -2,10 +2,10 @@
 Design review record
 ======================
 
-The plan of Auckland-IOTLB was reviewed before design work by readers who
-had only the requirements and the plan. They worked concrete cases through
-it and reported the faults that they could show. The design review gave
-findings R1 to R12, and the second review of the plan gave cases S1 to S6.
+The plan of Auckland-IOTLB was checked before design work against the
+requirements alone, by working concrete cases through it. The design review
+gave findings R1 to R12, and the second review of the plan gave cases S1 to
+S6.
 Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
 their ``test=`` argument.
@@ -226,10 +226,10 @@ Review of the changed plan
 
 The specification changed the plan in several places (drain before an
 invalidation acts, no reserve of context IDs, fill storage in every miss
-entry, merging by access type, four credits on each slice link). It was
-reviewed again by a reader who had only the requirements and the
-specification, and the Murphi models were run against it. Row M1 comes from
-the models, rows C1 to C9 from that review.
+entry, merging by access type, four credits on each slice link). The changed
+specification was read again against the requirements alone, by working
+cases through it, and the Murphi models were run against it. Row M1 comes
+from the models, rows C1 to C9 from that reading.
 
 .. list-table::
    :header-rows: 1
