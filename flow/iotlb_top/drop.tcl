@@ -1,9 +1,15 @@
 # Static drop estimate
 
 # The slices' timing views carry no power, so each slice gets the power that its SRAMs and cells are
-# expected to draw. The kit gives M8 and M9 no resistance, so they take the extraction rules' values.
+# expected to draw. The kit gives M8 and M9 no resistance, and sign-off reads M7 to M9 at about
+# 0.4 ohm a square, so the upper layers and their vias take those values here. With the extraction
+# rules' M8 and M9 values the estimate read 14.4 mV where sign-off read 19.2.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+set tech [ord::get_db_tech]
+foreach {layer ohms} {V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401} {
+  [$tech findLayer $layer] setResistance $ohms
+}
 set_power_activity -global -activity 0.2
 set_power_activity -input -activity 0.2
 foreach inst [get_cells -filter "ref_name == $slice_master"] {

@@ -18,13 +18,15 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pit
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch $top_strap_pitch -offset 2.0
 
 # The bumps of each rail lie on a 50 um grid, VSS at the bump origin plus (50i, 50j) um and VDD 25 um
-# further in both axes, so every M8 and M9 strap runs under one line of pads. The grid puts the ground
-# strap of each pair at the offset, which counts to the strap's centre.
-set bump_spacing [expr {$bump_pitch / 2 - $bump_strap}]
-add_pdn_stripe -grid top -layer M8 -width $bump_strap -spacing $bump_spacing -pitch $bump_pitch \
-  -offset [lindex $bump_origin 1] -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width $bump_strap -spacing $bump_spacing -pitch $bump_pitch \
-  -offset [lindex $bump_origin 0] -extend_to_boundary
+# further in both axes. M9 is thin (about 0.4 ohm a square) and 2 um is its widest strap, so each rail
+# gets a strap every 10 um on M8 and M9 rather than one under each line of pads; at 50 um the slices'
+# current drove the drop to 2.7%. The grid puts the ground strap of each pair at the offset, so a
+# strap of the right rail still runs under every pad.
+set upper_spacing [expr {$upper_strap_pitch / 2 - $bump_strap}]
+add_pdn_stripe -grid top -layer M8 -width $bump_strap -spacing $upper_spacing -pitch $upper_strap_pitch \
+  -offset [expr {fmod([lindex $bump_origin 1], $upper_strap_pitch)}] -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $bump_strap -spacing $upper_spacing -pitch $upper_strap_pitch \
+  -offset [expr {fmod([lindex $bump_origin 0], $upper_strap_pitch)}] -extend_to_boundary
 
 # The stock via arrays above M6 break the cut spacing rules of V6 and V8, so those take wider cut pitches.
 add_pdn_connect -grid top -layers {M1 M2}

@@ -27,6 +27,7 @@ set top_strap_pitch 3.6
 set bump_pitch 50.0
 set bump_origin {14.0 19.0}
 set bump_strap 2.0
+set upper_strap_pitch 10.0
 set bump_pad 16.0
 
 # scan
