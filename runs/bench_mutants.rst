@@ -205,14 +205,16 @@ Remaining survivors
        rise as the unit leaves ``CLEAR``. That is still before ``inv_cpl_valid``, which comes
        a few cycles earlier than with the correct RTL, and the lookups taken at completion walk
        as they should.
-   * - top 12, slice 1
-     - The range compare of a miss-queue entry. An invalidation acts only after the block has
-       drained, so an entry is still open during a range only while its install waits for a
-       slot, and the sweep clears what such an install writes in a set that the pass has not
-       yet reached. A missed mark (top 12) would show only if the install were written after
-       the pass had left its set, which needs several installs queued as the pass starts. No
-       test builds that. Slice 1 only adds marks, which the specification allows, because a
-       range sweep may mark every entry still in the queue.
+   * - top 12
+     - Bit 3 of the VPN of miss entry 1 in slice 1 is held at 1 in the range compare of the
+       lowest nine bits (VPN[8:0]). A 4 KB range goes to the owning slice as a page
+       invalidate, so every range that reaches the sweep has size 1 to 3 and ignores those
+       nine bits. The mutant changes no port while ``scan_en`` is low, and no test can catch
+       it. Sign-off's proof for it ended without a result, so the draw keeps it as a survivor.
+   * - slice 1
+     - The compare of one nine-bit group of miss entry 4 is stuck at 1. It only adds marks,
+       which the specification allows, because a range sweep may mark every entry still in
+       the queue.
    * - top 18
      - One term of the slice's root clock-gate enable is stuck at 1. It only keeps the clock
        running.
@@ -244,3 +246,11 @@ carries the load. The merge trials use one lead of the lookup against the two fi
 primary is always the first page held. The range bound is checked only for the three ranges of
 the array run, where no ID is flushing. The mutant runs were made once each, with the default
 seed of the draw.
+
+Top 12 was checked by hand on a copy of the RTL. With bit 3 held at 1 in the compare of every
+miss entry of every slice, all twelve runs passed. With the clean RTL and an assertion that no
+range pass is active with size 0 after the reset has acted, all twelve runs passed as well, over
+88 range passes (56 of size 1, 24 of size 2 and 8 of size 3). No proof of that rule was run.
+A fault in the upper three groups of a miss entry's compare would still need a test. It shows
+only if an install is written after the range pass has left its set, which needs several
+installs queued as the pass starts, and no run builds that.
