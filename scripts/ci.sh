@@ -3,49 +3,69 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+mkdir -p build/ci
+rm -f build/ci/*.status
 
-# run one named check and count it
+# run one named check, and leave its result in a status file
 run_check() {
   local name="$1"
   shift
   local log="build/ci/${name}.log"
-  echo "ci: ${name}: $*"
+  echo "ci: ${name}: started: $*"
   local start=${SECONDS}
   if "$@" >"${log}" 2>&1; then
-    passed=$((passed + 1))
+    echo passed >"build/ci/${name}.status"
     echo "ci: ${name}: passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("${name}")
+    echo failed >"build/ci/${name}.status"
     echo "ci: ${name}: FAILED in $((SECONDS - start)) s, last lines of ${log}:"
     tail -n 25 "${log}"
   fi
 }
 
-mkdir -p build/ci
-jobs="${CI_JOBS:-8}"
+# The three lanes run side by side. The top's mutants take longest, so that lane gets the most threads,
+# and the layout lane keeps the flow's own thread counts so that its results match a full build.
+top_jobs="${CI_TOP_JOBS:-6}"
+slice_jobs="${CI_SLICE_JOBS:-4}"
+checks=(top-function slice-function model-selftest slice-flow slice-equivalence slice-floorplan
+  slice-floorplan-faults setup-faults slice-early top-early)
 
-# check the sources, bench, coverage and mutants at both levels
-run_check slice-function signoff run signoff/iotlb_slice.toml -j "${jobs}" --only lock,design,bench,coverage,mutants --out build/ci/slice-function
-run_check top-function signoff run signoff/iotlb_top.toml -j "${jobs}" --only lock,design,bench,coverage,mutants --out build/ci/top-function
+# lane 1: the top's sources, bench, coverage and mutants
+(
+  run_check top-function signoff run signoff/iotlb_top.toml -j "${top_jobs}" \
+    --only lock,design,bench,coverage,mutants --out build/ci/top-function
+) &
 
-# check the reference model
-run_check model-selftest make model-selftest
+# lane 2: the slice's sources, bench, coverage and mutants, then the reference model
+(
+  run_check slice-function signoff run signoff/iotlb_slice.toml -j "${slice_jobs}" \
+    --only lock,design,bench,coverage,mutants --out build/ci/slice-function
+  run_check model-selftest make model-selftest
+) &
 
-# take the slice through global placement and prove its netlist
-run_check slice-flow make ci-flow
-run_check slice-equivalence make slice-equivalence
-run_check slice-floorplan make check-floorplan
-run_check slice-floorplan-faults make check-floorplan-fails
-run_check setup-faults make setup-fails
+# lane 3: the slice through global placement and its proof, then every level's constraints
+(
+  run_check slice-flow make ci-flow
+  run_check slice-equivalence make slice-equivalence
+  run_check slice-floorplan make check-floorplan
+  run_check slice-floorplan-faults make check-floorplan-fails
+  run_check setup-faults make setup-fails
+  run_check slice-early make slice-early
+  run_check top-early make top-early
+) &
 
-# hold every level's constraints to the limits
-run_check slice-early make slice-early
-run_check top-early make top-early
+wait
 
+# count the results; a check without a status file did not run, and fails
+passed=0
+failures=()
+for name in "${checks[@]}"; do
+  if [ "$(cat "build/ci/${name}.status" 2>/dev/null)" = passed ]; then
+    passed=$((passed + 1))
+  else
+    failures+=("${name}")
+  fi
+done
 echo "ci: failed checks: ${failures[*]:-none}"
-echo "${passed} passed, ${failed} failed"
-[ "${failed}" -eq 0 ]
+echo "${passed} passed, ${#failures[@]} failed"
+[ "${#failures[@]}" -eq 0 ]
