@@ -137,8 +137,8 @@ Power grid hand-off
 ===================
 
 M8 and M9 carry power only. The block's grid has M7 straps over the whole die
-that land on the slices' M6 straps, and M8 and M9 straps above them. The
-grid is sized for VDD and VSS bumps each on a 50 um grid, offset from one
+that land on the slices' M6 straps, and M8 and M9 straps above them, 2 um
+wide with a strap of each rail every 10 um. The grid is sized for VDD and VSS bumps each on a 50 um grid, offset from one
 another by 25 um, placed over the block and connected to its top straps. The
 block's static IR drop is signed off with each bump as the source, 1.0% in a
 slice plus 2.0% in the top, so the drop in the chip's package and bumps

@@ -816,10 +816,13 @@ Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
 The slice grid has M1 and M2 rails and M5 and M6 straps, with M5 straps over
 the macros' M4 supply pins, and its supply pins are its M6 straps. The top
 grid has M1, M2, M5 and M6 in the spine and channels, M7 straps over the
-whole die that land on the slices' M6 pins, and M8 and M9 straps above. The
-top is fed from the die's bump array, VDD and VSS bumps each on a 50 um grid
-and offset from one another by 25 um, and each bump is modelled as points on
-the straps under its pad.
+whole die that land on the slices' M6 pins, and M8 and M9 straps above, 2 um
+wide with a strap of each rail every 10 um. The top is fed from the die's bump
+array, VDD and VSS bumps each on a 50 um grid and offset from one another by
+25 um, so a strap of the right rail runs under every pad, and each bump is
+modelled as points on the M9 strap under its pad. M9 is thin (about 0.4 ohm a
+square), so the current of the slices is carried by many narrow straps rather
+than by one strap under each line of pads.
 
 .. list-table::
    :header-rows: 1
