@@ -192,11 +192,12 @@ with only its corner's libraries loaded.
    * - SDC
      - The constraints of the ``func`` and ``shift`` modes
 
-What is not signed off
-======================
+Sign-off status
+===============
 
-The slice passes its whole sign-off run. The top's run fails only on its
-static supply drop, 2.74% on VDD and 2.71% on VSS against the top's 2%, so
-the sum with the slice's own drop is 3.31% against 3% per rail. Both figures
-rest on the SRAM's typical-only power view. ``signoff/pending`` lists the
-items with their figures, and ``runs/release_signoff.rst`` gives the run.
+Both levels pass their whole sign-off runs, and every project check passes,
+in a clean-checkout run of the layout that these views come from
+(``runs/release_signoff.rst``). The block's static drop is 1.88% on VDD and
+1.70% on VSS (the slice's and the top's drops added) against 3% per rail.
+These drop and power figures rest on the SRAM's typical-only power view, so
+they are estimates.

@@ -30,5 +30,6 @@ top_clock_tree                top      detailed route    +1.2         0         
 top_first_signoff             top      sign-off          +3.1         0           -69.7       1           0      7,777
 top_first_signoff             top      sign-off, part    +34.7        0           +10.0       1           n/a    7,431
 release_signoff               slice    sign-off          +110.8       0           +7.8        0           0      2,784
-release_signoff               top      sign-off          +19.4        0           +12.5       0           0      not kept
+top_grid_drop (upper straps)  top      sign-off          +19.4        0           +12.5       0           0      7,946
+release_signoff               top      sign-off          +26.8        0           +12.5       0           0      7,410
 ============================  =======  ================  ===========  ==========  ==========  ==========  =====  ===========

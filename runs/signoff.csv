@@ -31,16 +31,16 @@ iotlb_top,bench_idle_start_ns,14670
 iotlb_top,bench_lookups_per_kcycle,3426
 iotlb_top,bench_walker_latency_mean_cycles,40
 iotlb_top,bench_window_cycles,10044
-iotlb_top,cell_area_um2,7946.3
+iotlb_top,cell_area_um2,7409.96
 iotlb_top,core_area_um2,37456
 iotlb_top,die_area_um2,182790
 iotlb_top,excepted_endpoints,1040
 iotlb_top,exceptions,17
-iotlb_top,hold_slack_ns,0.012537
+iotlb_top,hold_slack_ns,0.012503
 iotlb_top,max_delays_ns,1.1
 iotlb_top,period_ns,1.111
-iotlb_top,power_mw,197.335
-iotlb_top,setup_slack_ns,0.019368
+iotlb_top,power_mw,196.945
+iotlb_top,setup_slack_ns,0.026811
 iotlb_top,synth_cells,27604
 iotlb_top,timed_endpoints,33090
-iotlb_top,wire_length_um,911430
+iotlb_top,wire_length_um,890156

@@ -40,3 +40,32 @@ the drop inside the slices' own M6 straps is counted here too, although it belon
 share. The placement stage repeats the estimate with the chosen grid (``flow/iotlb_top/drop.tcl``), and
 on the latest placement it read 2.28% on VDD and 2.42% on VSS. The drop with the workload's power is
 for the full sign-off run.
+
+Upper straps every 10 um
+------------------------
+
+With the workload's power, sign-off's full run of commit 5a9b3ef read 2.74% on VDD and 2.71% on
+VSS, above the top's 2% (``runs/release_signoff.rst`` of that commit). Sign-off reads M7 to M9
+at 0.401 ohm a square and the vias above M6 at 6.3 to 8.2 ohm, far above the extraction rules'
+M8 and M9 values that the estimate above used, so the current from the slices crowded into the
+one M8 and one M9 strap of each rail under each line of bumps. The straps cannot be made wider.
+A drop estimate in the timer with sign-off's sheet and via resistances reproduced sign-off's
+19.2 mV (19.3 mV) on the same layout, and with a strap of each rail every 10 um on M8 and M9 it
+read 9.5 mV.
+
+The grid was changed to that pitch (``upper_strap_pitch`` in ``flow/iotlb_top/settings.tcl``).
+The ground strap stays at the bump origin's offset and the power strap 5 um further, so a strap
+of the right rail still lies under every pad and the configuration's power sources are
+unchanged.
+
+==============================================  ========  ========  =========
+Run                                             VDD drop  VSS drop  Sign-off
+==============================================  ========  ========  =========
+M8/M9 every 50 um a rail, commit 5a9b3ef         2.74%     2.71%    ir fails
+M8/M9 every 10 um a rail, ``--only ir``          1.19%     1.14%    ir passes
+M8/M9 every 10 um a rail, commit fbe548c         1.32%     1.26%    PASS
+==============================================  ========  ========  =========
+
+The ``--only ir`` run was made on the working build before the clean-checkout run, whose layout
+came out slightly different. Both are estimates, because the SRAM's power comes from its Liberty
+view. The flow's estimate in the placement stage now uses the same sheet and via resistances.

@@ -13,34 +13,35 @@ all). It is built on ASAP7 for a 900 MHz core clock. The design is described in
 
 ![The routed top level: eight slices in two rows around the spine](runs/top_routed.png)
 
-**The slice is signed off; the top is not.** The slice's whole sign-off run
-says SIGNOFF PASS. The top's fails on its supply drop alone (2.74% against
-2%). The open items are listed in `signoff/pending` and below.
+**Both levels are signed off.** The whole sign-off run says SIGNOFF PASS
+for the slice and for the top, and every project check passes
+(`runs/release_signoff.rst`). `signoff/pending` is empty. What remains open
+is listed under Status.
 
 ## Targets and results
 
-Figures come from `make signoff` in a clean checkout of commit 5a9b3ef
+Figures come from `make signoff` in a clean checkout of commit fbe548c
 (`runs/release_signoff.rst`), on the RTL frozen at commit bf4f327. Later
-commits change only documents, records and the open-items list.
+commits change only documents, records and the CI script.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Hit latency, top input to output register | at most 8 cycles | 7 cycles | bench `test=hit_latency` |
 | Lookup rate, uniform addresses, sweeps running | at least 3,000 per 1,000 cycles | 3,426 (model predicts 3,440) | bench `test=workload` |
-| Setup at SS with 5% OCV, 35 ps uncertainty | 0 ps | slice +110.8 ps; top +19.4 ps; flat +19.4 ps | sign-off runs; `check-flat-timing` |
+| Setup at SS with 5% OCV, 35 ps uncertainty | 0 ps | slice +110.8 ps; top +26.8 ps; flat +22.4 ps | sign-off runs; `check-flat-timing` |
 | Hold, every mode and corner | 0 ps | slice +7.8 ps; top +12.5 ps; flat +9.7 ps (FF, inside a slice) | same runs |
 | Slice utilization | 53% | 52.76% | `check-utilization` |
 | Slice outline | 1.6:1 | 165.888 x 103.680 um | sign-off `size` |
 | Top channels | at most 12 um | 10.03 um; die 693.648 x 263.520 um | `check-channels` |
 | SLVT share | at most 25% | 0% | `check-vt-share` |
-| Core clock skew, flat | at most 100 ps | 65.7 ps (SS), 44.2 ps (FF) | `check-clock-tree` |
-| Core clock insertion delay, flat | at most 595 ps | 519.0 ps (SS), 317.0 ps (FF) | `check-clock-tree` |
-| Idle standard-cell power | at most 15% of full load | 14.5% (32.6 mW full, 4.7 mW idle) | `check-idle-power` |
-| Static IR drop, full-load window | slice 1%, top 2%, sum 3% per rail | slice 0.56%; top 2.74% (fails); sum 3.31% (fails); estimates | sign-off `ir`; `check-ir-sum` |
+| Core clock skew, flat | at most 100 ps | 66.9 ps (SS), 41.4 ps (FF) | `check-clock-tree` |
+| Core clock insertion delay, flat | at most 595 ps | 500.1 ps (SS), 301.6 ps (FF) | `check-clock-tree` |
+| Idle standard-cell power | at most 15% of full load | 13.1% (32.2 mW full, 4.2 mW idle) | `check-idle-power` |
+| Static IR drop, full-load window | slice 1%, top 2%, sum 3% per rail | slice 0.56%; top 1.32%; sum 1.88% (VDD), 1.70% (VSS); estimates | sign-off `ir`; `check-ir-sum` |
 | Coverage, lines and branches | at least 90% | slice 100%/100%; top 99.9%/99.5% | sign-off `coverage` |
 | Mutants caught | at least 26 of 30 | 26 of 30 at both levels | sign-off `mutants` |
 | Scan shift, every chain | pass | 116 chains pass | `check-scan-shift` |
-| Cells | slice 22,000, top 18,000 planned | slice 15,193 synthesized, 17,847 placed; top 27,604 synthesized, 60,413 placed | sign-off `size` |
+| Cells | slice 22,000, top 18,000 planned | slice 15,193 synthesized, 17,847 placed; top 27,604 synthesized, 53,440 of its own placed (taps and fill aside) | sign-off `size` |
 | DRC, LVS, routing | clean | clean at both levels | sign-off runs |
 
 Figures that rest on the SRAM's typical-only timing and power view are
@@ -56,21 +57,22 @@ Closed:
   at commit bf4f327 with the outlines stated in the specification.
 - Both levels routed to GDS with hand-off views, and signed off in full in
   both modes from a clean checkout with `make signoff`, which also runs every
-  project check. The slice passes.
+  project check. Both levels say SIGNOFF PASS and every project check passes.
 - The testbench passes all twelve runs in the sign-off simulator and in the
   project's simulator (36.6 s); coverage and mutants pass at both levels and
   run in CI.
 
-Open (each is in `signoff/pending` with its figure):
+Open:
 
-- The top's static drop (2.74% and 2.71% against 2%) and the slice-plus-top
-  sum (3.31% against 3%). The M8 and M9 straps carry the slices' current; an
-  estimate with a strap of each rail every 10 um gives 1.36%, not yet built
-  (`runs/release_signoff.rst`).
-- CI takes well over its 20-minute aim (about 47 minutes on four threads per
-  sign-off call).
+- CI is near its 20-minute aim but not within it: the three lanes of
+  `scripts/ci.sh` took about 21 minutes on this machine, most of it in the top's
+  mutant draw, plus the package installation.
 - Cell counts stay below the plan with 4 ways (5 ways would need 80 macros
   against the specification's 64).
+- Four mutants survive at each level, each with its reason in
+  `runs/bench_mutants.rst`. The bar of 26 of 30 is met at both levels.
+
+No violation was left for an ECO, so the flow has no ECO stage.
 
 ## Building
 
