@@ -4,6 +4,9 @@ SYNTHESIS := gatesyn
 LAYOUT := laypnr
 EQUIVALENCE := eqcheck
 
+# options of the router's own that the layout stages take, by command
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # synthesis of one level, with tools/synth.tcl
 $(BUILD)/%/synth.v:
 	@mkdir -p $(@D)/logs
@@ -20,10 +23,10 @@ define layout_session
 	@mkdir -p $(@D)/logs $(@D)/reports
 	@echo "layout: $@ from $(STAGE_INPUT)"
 	@PLATFORM_DIR=$(PLATFORM_DIR) KIT_LEFS="$(KIT_LEFS)" KIT_LIBS="$(KIT_LIBS)" SDC=$(SDC) \
-	STAGE_INPUT=$(STAGE_INPUT) NETLIST=$(STAGE_INPUT) STAGE_DIR=$(@D) STAGE_OUTPUT=$@ \
+	STAGE_INPUT=$(STAGE_INPUT) NETLIST=$(STAGE_INPUT) STAGE_DIR=$(@D) STAGE_OUTPUT=$@ LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	$(LAYOUT) -threads $(THREADS) -no_splash -exit -log $(@D)/logs/$(@F).log $(STAGE_SCRIPT) > /dev/null \
 	  || { tail -30 $(@D)/logs/$(@F).log; exit 1; }
-	@grep -E "^(floorplan|macros|pins|scan|checks|timing):" $(@D)/logs/$(@F).log || true
+	@grep -E "^(floorplan|macros|pins|scan|checks|timing|eco):" $(@D)/logs/$(@F).log || true
 endef
 
 $(BUILD)/%.odb:
