@@ -55,6 +55,28 @@ proc read_stage {database} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# Extract the routed wires and hand them to the timer through a SPEF file of the stage.
+proc extract_for_timing {name} {
+  set spef $::env(STAGE_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# Options of the router's own, where OpenROAD has no form of them, come from the hook file that
+# LAYOUT_HOOKS names. Without it every command runs with its OpenROAD options alone.
+set router_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+proc router_options {command} {
+  if {[dict exists $::router_options $command]} {
+    return [dict get $::router_options $command]
+  }
+  return {}
+}
+
 proc save_stage {name} {
   write_db $::env(STAGE_DIR)/$name.odb
   write_def $::env(STAGE_DIR)/$name.def

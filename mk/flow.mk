@@ -53,7 +53,7 @@ SLICE_SDC := constraints/$(SLICE).func.sdc
 SLICE_RTL := rtl/iotlb_pkg.sv rtl/iotlb_slice.sv rtl/iotlb_slice_in.sv rtl/iotlb_slice_pipe.sv \
   rtl/iotlb_slice_state.sv rtl/iotlb_missq.sv rtl/iotlb_sweep.sv rtl/iotlb_range_match.sv \
   rtl/iotlb_sram_256x64.sv rtl/iotlb_clock_gate.sv
-SLICE_COMMON := $(SLICE_FLOW)/settings.tcl flow/kit.tcl $(SLICE_SDC)
+SLICE_COMMON := $(SLICE_FLOW)/settings.tcl flow/kit.tcl $(SLICE_SDC) $(LAYOUT_HOOKS)
 
 # slice synthesis
 $(eval $(call content_stamp,$(SLICE_DIR)/stamps/synth.md5,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl $(call kit_libs,SS) $(MACRO_LIB)))
@@ -84,16 +84,21 @@ $(eval $(call layout_stage,$(SLICE_DIR),3_global_place,$(SLICE_FLOW)/global_plac
 $(eval $(call layout_stage,$(SLICE_DIR),4_place,$(SLICE_FLOW)/place.tcl,$(SLICE_DIR)/3_global_place.odb,$(SLICE_COMMON)))
 $(eval $(call layout_stage,$(SLICE_DIR),5_cts,$(SLICE_FLOW)/cts.tcl,$(SLICE_DIR)/4_place.odb,$(SLICE_COMMON) $(KIT_LIBS_FF)))
 $(eval $(call layout_stage,$(SLICE_DIR),6_route,$(SLICE_FLOW)/route.tcl,$(SLICE_DIR)/5_cts.odb,$(SLICE_COMMON) $(KIT_LIBS_FF)))
+$(eval $(call layout_stage,$(SLICE_DIR),7_eco,$(SLICE_FLOW)/eco.tcl,$(SLICE_DIR)/6_route.odb, \
+  $(SLICE_COMMON) flow/eco.tcl constraints/$(SLICE).shift.sdc $(KIT_LIBS_FF)))
 
-# the tree and routing stages repair hold at the fast corner too
-$(SLICE_DIR)/5_cts.odb $(SLICE_DIR)/6_route.odb: private export KIT_LIBS_FAST := $(KIT_LIBS_FF)
+# the tree, routing and change stages repair hold at the fast corner too, and the change stage
+# times the shift mode as well
+$(SLICE_DIR)/5_cts.odb $(SLICE_DIR)/6_route.odb $(SLICE_DIR)/7_eco.odb: private export KIT_LIBS_FAST := $(KIT_LIBS_FF)
+$(SLICE_DIR)/7_eco.odb: private export SHIFT_SDC := constraints/$(SLICE).shift.sdc
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco
 slice-synth: $(SLICE_DIR)/synth.v
 slice-floorplan: $(SLICE_DIR)/1_floorplan.odb
 slice-place: $(SLICE_DIR)/4_place.odb $(SLICE_DIR)/placed.png
 slice-cts: $(SLICE_DIR)/5_cts.odb
-slice-route: $(SLICE_DIR)/6_route.odb $(SLICE_DIR)/views/$(SLICE).gds $(SLICE_DIR)/routed.png
+slice-eco: $(SLICE_DIR)/7_eco.odb
+slice-route: $(SLICE_DIR)/7_eco.odb $(SLICE_DIR)/views/$(SLICE).gds $(SLICE_DIR)/routed.png
 
 # Views for the top from the routed slice. Their constraints leave out the drivers, which the model
 # would count into every arc, and the derates, which the top applies itself.
@@ -102,9 +107,9 @@ $(SLICE_DIR)/views/$(SLICE).views.sdc: $(SLICE_SDC)
 	@mkdir -p $(@D)
 	@grep -v -e set_driving_cell -e set_timing_derate $< > $@
 
-$(SLICE_VIEWS): $(SLICE_DIR)/6_route.odb $(SLICE_DIR)/views/$(SLICE).views.sdc $(SLICE_FLOW)/views.tcl
+$(SLICE_VIEWS): $(SLICE_DIR)/7_eco.odb $(SLICE_DIR)/views/$(SLICE).views.sdc $(SLICE_FLOW)/views.tcl
 $(SLICE_VIEWS): STAGE_SCRIPT := $(SLICE_FLOW)/views.tcl
-$(SLICE_VIEWS): STAGE_INPUT := $(SLICE_DIR)/6_route.odb
+$(SLICE_VIEWS): STAGE_INPUT := $(SLICE_DIR)/7_eco.odb
 $(SLICE_VIEWS): SDC := $(SLICE_DIR)/views/$(SLICE).views.sdc
 $(SLICE_VIEWS): export KIT_LIBS_FAST :=
 $(SLICE_DIR)/views/$(SLICE).lef $(SLICE_DIR)/views/$(SLICE)_SS.lib: KIT_LIBS := $(KIT_LIBS_SS)
@@ -112,9 +117,9 @@ $(SLICE_DIR)/views/$(SLICE)_FF.lib: KIT_LIBS := $(KIT_LIBS_FF)
 $(SLICE_DIR)/views/$(SLICE)_TT.lib: KIT_LIBS := $(KIT_LIBS_TT)
 
 # routed netlist and functional constraints
-$(SLICE_DIR)/views/$(SLICE).v: $(SLICE_DIR)/6_route.odb
+$(SLICE_DIR)/views/$(SLICE).v: $(SLICE_DIR)/7_eco.odb
 	@mkdir -p $(@D)
-	@cp $(SLICE_DIR)/6_route.v $@
+	@cp $(SLICE_DIR)/7_eco.v $@
 
 $(SLICE_DIR)/views/$(SLICE).sdc: $(SLICE_SDC)
 	@mkdir -p $(@D)
@@ -126,15 +131,15 @@ slice-views: $(SLICE_VIEWS) $(SLICE_DIR)/views/$(SLICE).gds $(SLICE_DIR)/views/$
 # GDS of the routed slice. The SRAM has no layout, so it stays an empty cell that the checks
 # take as a black box.
 KIT_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(vt))_220121a.gds)
-$(SLICE_DIR)/views/$(SLICE).gds: $(SLICE_DIR)/6_route.odb flow/stream_gds.py
+$(SLICE_DIR)/views/$(SLICE).gds: $(SLICE_DIR)/7_eco.odb flow/stream_gds.py
 	@mkdir -p $(@D)
-	@python3 flow/stream_gds.py --def $(SLICE_DIR)/6_route.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	@python3 flow/stream_gds.py --def $(SLICE_DIR)/7_eco.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(KIT_LEFS) --gds $(KIT_GDS) --black-box fakeram_256x64 --top $(SLICE) --out $@
 
 # layout pictures; runs/slice_routed.png is a copy of the routed one
-$(SLICE_DIR)/routed.png: $(SLICE_DIR)/6_route.odb $(SLICE_FLOW)/picture.tcl
+$(SLICE_DIR)/routed.png: $(SLICE_DIR)/7_eco.odb $(SLICE_FLOW)/picture.tcl
 	@echo "picture: $@"
-	@QT_QPA_PLATFORM=offscreen KIT_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(SLICE_DIR)/6_route.def PICTURE=$@ PICTURE_RESOLUTION=0.3 \
+	@QT_QPA_PLATFORM=offscreen KIT_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(SLICE_DIR)/7_eco.def PICTURE=$@ PICTURE_RESOLUTION=0.3 \
 	  openroad -no_splash -exit $(SLICE_FLOW)/picture.tcl > $(SLICE_DIR)/logs/routed_picture.log 2>&1
 
 $(SLICE_DIR)/placed.png: $(SLICE_DIR)/4_place.odb $(SLICE_FLOW)/picture.tcl

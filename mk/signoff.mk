@@ -6,7 +6,7 @@
 SIGNOFF_FLAGS ?=
 
 # Run the whole sign-off of the routed slice; the top's levels check needs it on the same GDS and RTL.
-slice-signoff: $(SLICE_DIR)/6_route.odb $(SLICE_DIR)/views/$(SLICE).gds
+slice-signoff: $(SLICE_DIR)/7_eco.odb $(SLICE_DIR)/views/$(SLICE).gds
 	signoff run signoff/$(SLICE).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SLICE)
 
 # Rebuild every level to GDS, sign each off, then run the project's own checks; report every failure at the end.

@@ -7,7 +7,7 @@ TOP_SDC := constraints/$(TOP).func.sdc
 TOP_RTL := rtl/iotlb_pkg.sv rtl/iotlb_top.sv rtl/iotlb_port_in.sv rtl/iotlb_ctx.sv rtl/iotlb_req_xbar.sv \
   rtl/iotlb_rsp_xbar.sv rtl/iotlb_ptw_if.sv rtl/iotlb_inv.sv rtl/iotlb_apb.sv rtl/iotlb_cdc.sv rtl/iotlb_regs.sv \
   rtl/iotlb_reset_sync.sv rtl/iotlb_sync.sv rtl/iotlb_clock_gate.sv
-TOP_COMMON := $(TOP_FLOW)/settings.tcl flow/kit.tcl
+TOP_COMMON := $(TOP_FLOW)/settings.tcl flow/kit.tcl $(LAYOUT_HOOKS)
 
 # the slice by its placed abstract; SLICE_VIEW_DIR may point elsewhere while the slice is rebuilt
 SLICE_VIEW_DIR ?= $(SLICE_DIR)/views
@@ -47,8 +47,14 @@ $(eval $(call layout_stage,$(TOP_DIR),5_global_route,$(TOP_FLOW)/global_route.tc
 $(eval $(call layout_stage,$(TOP_DIR),6_route,$(TOP_FLOW)/route.tcl,$(TOP_DIR)/5_global_route.odb, \
   $(TOP_COMMON) $(TOP_SDC) $(TOP_FLOW)/tree_report.tcl))
 
-# the tree and routing stages repair hold at the fast corner too
-$(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_global_route.odb $(TOP_DIR)/6_route.odb: private export KIT_LIBS_FAST := $(TOP_LIBS_FF)
+$(eval $(call layout_stage,$(TOP_DIR),7_eco,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/6_route.odb, \
+  $(TOP_COMMON) flow/eco.tcl $(TOP_SDC) constraints/$(TOP).shift.sdc $(TOP_LIBS_FF)))
+
+# the tree, routing and change stages repair hold at the fast corner too, and the change stage
+# times the shift mode as well
+$(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_global_route.odb $(TOP_DIR)/6_route.odb $(TOP_DIR)/7_eco.odb: \
+  private export KIT_LIBS_FAST := $(TOP_LIBS_FF)
+$(TOP_DIR)/7_eco.odb: private export SHIFT_SDC := constraints/$(TOP).shift.sdc
 
 # Hand-off views of the routed block. Their constraints leave out the drivers, which the model
 # would count into every arc, and the block-wide derates, which the parent applies itself.
@@ -60,9 +66,9 @@ $(TOP_VIEW_SDC): $(TOP_SDC)
 	@mkdir -p $(@D)
 	@grep -v -E -e set_driving_cell -e '^set_timing_derate -(early|late) [0-9.]+ -(cell|net)_delay$$' $< > $@
 
-$(TOP_VIEWS): $(TOP_DIR)/6_route.odb $(TOP_VIEW_SDC) $(TOP_FLOW)/views.tcl
+$(TOP_VIEWS): $(TOP_DIR)/7_eco.odb $(TOP_VIEW_SDC) $(TOP_FLOW)/views.tcl
 $(TOP_VIEWS): STAGE_SCRIPT := $(TOP_FLOW)/views.tcl
-$(TOP_VIEWS): STAGE_INPUT := $(TOP_DIR)/6_route.odb
+$(TOP_VIEWS): STAGE_INPUT := $(TOP_DIR)/7_eco.odb
 $(TOP_VIEWS): SDC := $(TOP_VIEW_SDC)
 $(TOP_VIEWS): KIT_LEFS := $(TOP_LEFS)
 $(TOP_VIEWS): KIT_LIBS := $(TOP_LIBS_SS)
@@ -78,9 +84,9 @@ $(TOP_VIEW_DIR)/$(TOP).v $(TOP_VIEW_DIR)/$(TOP).spef $(TOP_VIEW_DIR)/$(TOP).sdc:
 	$(layout_session)
 
 # GDS of the routed top with the slice's GDS inside; the SRAM stays an empty cell
-$(TOP_VIEW_DIR)/$(TOP).gds: $(TOP_DIR)/6_route.odb flow/stream_gds.py $(SLICE_VIEW_GDS)
+$(TOP_VIEW_DIR)/$(TOP).gds: $(TOP_DIR)/7_eco.odb flow/stream_gds.py $(SLICE_VIEW_GDS)
 	@mkdir -p $(@D)
-	@python3 flow/stream_gds.py --def $(TOP_DIR)/6_route.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	@python3 flow/stream_gds.py --def $(TOP_DIR)/7_eco.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TOP_LEFS) --gds $(KIT_GDS) $(SLICE_VIEW_GDS) --black-box fakeram_256x64 --top $(TOP) --out $@ \
 	  > $(TOP_DIR)/logs/gds.log 2>&1 || { tail $(TOP_DIR)/logs/gds.log; exit 1; }
 	@grep -E "^stream: .*(written|empty)" $(TOP_DIR)/logs/gds.log
@@ -90,24 +96,25 @@ $(TOP_DIR)/placed.png: $(TOP_DIR)/3_place.odb $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen KIT_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DIR)/3_place.def PICTURE=$@ \
 	  openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
 
-$(TOP_DIR)/routed.png: $(TOP_DIR)/6_route.odb $(TOP_FLOW)/picture.tcl
+$(TOP_DIR)/routed.png: $(TOP_DIR)/7_eco.odb $(TOP_FLOW)/picture.tcl
 	@echo "picture: $@"
-	@QT_QPA_PLATFORM=offscreen KIT_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DIR)/6_route.def PICTURE=$@ \
+	@QT_QPA_PLATFORM=offscreen KIT_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DIR)/7_eco.def PICTURE=$@ \
 	  openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/logs/routed_picture.log 2>&1
 
 # The picture for the README is small enough to commit and is made by this rule alone.
-runs/top_routed.png: $(TOP_DIR)/6_route.odb $(TOP_FLOW)/picture.tcl
+runs/top_routed.png: $(TOP_DIR)/7_eco.odb $(TOP_FLOW)/picture.tcl
 	@echo "picture: $@"
-	@QT_QPA_PLATFORM=offscreen KIT_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DIR)/6_route.def PICTURE=$@ \
+	@QT_QPA_PLATFORM=offscreen KIT_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_DIR)/7_eco.def PICTURE=$@ \
 	  PICTURE_RESOLUTION=0.75 openroad -no_splash -exit $(TOP_FLOW)/picture.tcl > $(TOP_DIR)/logs/readme_picture.log 2>&1
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-views top-early top-signoff
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-views top-early top-signoff
 top-synth: $(TOP_DIR)/synth.v
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb $(TOP_DIR)/placed.png
 top-cts: $(TOP_DIR)/4_cts.odb
 top-global-route: $(TOP_DIR)/5_global_route.odb
-top-route: $(TOP_DIR)/6_route.odb $(TOP_DIR)/routed.png
+top-route: $(TOP_DIR)/6_route.odb
+top-eco: $(TOP_DIR)/7_eco.odb $(TOP_DIR)/routed.png
 top-views: $(TOP_VIEWS) $(TOP_VIEW_DIR)/$(TOP).gds
 
 # constraints and taps of the placed top against the specification's limits; sign-off times
@@ -116,5 +123,5 @@ top-early: $(TOP_DIR)/3_place.odb $(foreach corner,SS FF TT,$(SLICE_VIEW_DIR)/$(
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/3_place.def
 
 # Full sign-off of the routed top at every corner. It needs the slice's own run on the same GDS and RTL.
-top-signoff: $(TOP_DIR)/6_route.odb $(TOP_VIEW_DIR)/$(TOP).gds $(foreach corner,SS FF TT,$(SLICE_VIEW_DIR)/$(SLICE)_$(corner).lib)
+top-signoff: $(TOP_DIR)/7_eco.odb $(TOP_VIEW_DIR)/$(TOP).gds $(foreach corner,SS FF TT,$(SLICE_VIEW_DIR)/$(SLICE)_$(corner).lib)
 	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)

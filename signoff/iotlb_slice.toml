@@ -4,7 +4,7 @@ design = "designs/iotlb_slice.json"
 
 [files]
 synth = "build/iotlb_slice/synth.v"
-def = "build/iotlb_slice/6_route.def"
+def = "build/iotlb_slice/7_eco.def"
 gds = "build/iotlb_slice/views/iotlb_slice.gds"
 
 [[mode]]

@@ -7,7 +7,7 @@ slice = "build/iotlb_slice/views"
 
 [files]
 synth = "build/iotlb_top/synth.v"
-def = "build/iotlb_top/6_route.def"
+def = "build/iotlb_top/7_eco.def"
 gds = "build/iotlb_top/views/iotlb_top.gds"
 
 [[mode]]

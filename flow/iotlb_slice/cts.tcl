@@ -56,7 +56,7 @@ puts "cts: [llength $macro_pins] SRAM clock pins taken off the tree"
 # build the tree, with clock wires estimated on M5
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -apply_ndr none
+  -apply_ndr none {*}[router_options clock_tree_synthesis]
 
 # Hang each way's pair of SRAMs on the register tree through a buffer of its own in the pair's
 # channel. Of the ungated tree nets nearest to the channel, the buffer's input joins the one
@@ -158,7 +158,7 @@ foreach iterm $macro_pins {
 
 proc report_tree {name} {
   foreach corner {slow fast} {
-    report_clock_latency -corner $corner -digits 1
+    report_clock_latency -scenes $corner -digits 1
   }
   report_timing_summary $name
 }

@@ -10,8 +10,11 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_enable_buffer -net_name scan_enable
 
-# Repair slew, load and fanout. -case_ports gives scan_en a buffer tree of its own.
-repair_design -case_ports
+# Repair slew, load and fanout. Case analysis is lifted for it, so that scan_en gets a buffer tree
+# of its own, since the timer gives a net held constant no slew to repair.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 

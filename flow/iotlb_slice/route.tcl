@@ -36,9 +36,12 @@ if {[check_antennas -report_file $reports/6_route.antenna.rpt]} {
   error "route: antenna violations after global route"
 }
 
-# detailed route
+# detailed route; the report lists the violations left at its end
 detailed_route -output_drc $reports/6_route.drc.rpt \
   -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer -verbose 1
+if {[file size $reports/6_route.drc.rpt] > 0} {
+  error "route: violations left after detailed route, see $reports/6_route.drc.rpt"
+}
 
 # Fill the rows with filler cells alone, since decap cells added after routing can break
 # spacing to the wires.
@@ -49,13 +52,10 @@ check_placement
 save_stage 6_route
 write_verilog $::env(STAGE_DIR)/6_route.v
 
-# count the router's violations again on the saved layout
-detailed_route -check_only -output_drc $reports/6_route.drc_check.rpt
-
 # time on extracted parasitics
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing 6_route
 foreach corner {slow fast} {
-  report_clock_latency -corner $corner -digits 1
+  report_clock_latency -scenes $corner -digits 1
 }
 report_timing_summary 6_route
 report_design_area

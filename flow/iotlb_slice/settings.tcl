@@ -49,3 +49,7 @@ set bottom_routing_layer M2
 set top_routing_layer M6
 set routing_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# change on the routed layout, margins over what sign-off reads
+set eco_setup_margin 10
+set eco_hold_margin 5

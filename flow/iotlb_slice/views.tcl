@@ -6,7 +6,7 @@ source $flow_dir/../kit.tcl
 set ::clock_tree_built 1
 read_stage $::env(STAGE_INPUT)
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_for_timing [file rootname [file tail $::env(STAGE_OUTPUT)]]
 
 # One corner is loaded in each session, so every model takes its own corner's clock-to-output.
 set output $::env(STAGE_OUTPUT)

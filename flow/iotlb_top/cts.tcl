@@ -53,7 +53,7 @@ read_stage $::env(STAGE_INPUT)
 # latency, so the builder delays the top's own registers to meet the slices' registers.
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -apply_ndr none
+  -apply_ndr none {*}[router_options clock_tree_synthesis]
 
 # Port budgets count from the tree's mean register arrival from here on.
 set ::clock_tree_built 1

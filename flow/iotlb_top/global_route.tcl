@@ -20,7 +20,7 @@ report_timing_summary 5_global_route.first
 # tree no slew while case analysis holds it low, so the tree is repaired with the case lifted, and
 # with a margin for the detailed routes.
 unset_case_analysis [get_ports scan_en]
-repair_design -case_ports -slew_margin 20
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
 # Give every input port that still meets a gate, a flop or a slice pin directly a buffer of its own,

@@ -38,8 +38,11 @@ source $flow_dir/stitch.tcl
 estimate_parasitics -placement
 report_timing_summary 3_global_place
 
-# Repair slew, load and fanout, then legalize. -case_ports gives scan_en a buffer tree of its own.
-repair_design -case_ports
+# Repair slew, load and fanout, then legalize. Case analysis is lifted for it, so that scan_en gets
+# a buffer tree of its own, since the timer gives a net held constant no slew to repair.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # setup repair before the tree

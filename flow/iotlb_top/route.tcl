@@ -12,15 +12,12 @@ set reports $::env(STAGE_DIR)/reports
 set_global_routing_layer_adjustment $adjusted_layers $routing_adjustment
 global_route -congestion_report_file $reports/6_route.congestion.rpt
 
-# detailed route
+# detailed route; the report lists the violations left at its end
 detailed_route -output_drc $reports/6_route.drc.rpt \
   -bottom_routing_layer $bottom_routing_layer -top_routing_layer $top_routing_layer -verbose 1
-
-# Repair setup and hold on extracted parasitics, routing each round again. Setup keeps a margin in
-# hand, because sign-off read the port paths into the response credits 25 ps worse than this stage.
-set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $extraction_rules]
+if {[file size $reports/6_route.drc.rpt] > 0} {
+  error "route: violations left after detailed route, see $reports/6_route.drc.rpt"
+}
 
 # Fill the rows with filler cells alone, since decap cells added after routing can break
 # spacing to the wires.
@@ -31,9 +28,8 @@ check_placement
 save_stage 6_route
 write_verilog $::env(STAGE_DIR)/6_route.v
 
-# Time on extracted parasitics. Without -for_timing the timer would see no wires at all.
-detailed_route -check_only -output_drc $reports/6_route.drc_check.rpt
-extract_parasitics -for_timing -ext_model_file $extraction_rules
+# time on extracted parasitics
+extract_for_timing 6_route
 source $flow_dir/tree_report.tcl
 report_tree 6_route
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -fields {fanout capacitance slew} \

@@ -57,5 +57,9 @@ set bottom_routing_layer M2
 set top_routing_layer M7
 set adjusted_layers M2-M6
 set routing_adjustment 0.05
-set routed_setup_margin 25
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Change on the routed layout. Setup keeps 25 ps in hand, because sign-off read the port paths into
+# the response credits 25 ps worse than the router's own extraction.
+set eco_setup_margin 25
+set eco_hold_margin 5

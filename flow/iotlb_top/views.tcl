@@ -11,7 +11,7 @@ set output $::env(STAGE_OUTPUT)
 # One corner is loaded in each session, so every model takes its own corner's clock-to-output.
 switch -- [file extension $output] {
   .lib {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_for_timing [file rootname [file tail $output]]
     write_timing_model -library_name [file rootname [file tail $output]] -cell_name $design $output
   }
   .lef {
