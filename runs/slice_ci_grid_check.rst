@@ -4,11 +4,12 @@ Slice checks after global placement: the supply check
 The checks that run after global placement hold the constraints (no endpoint left unconstrained, no
 name in the SDC that matches nothing), the macros (fixed, R0 or MY, on the site grid, inside the
 core, apart) and the supplies. The first version checked each supply net with
-``check_power_grid`` and failed on a clean layout::
+``check_power_grid`` and failed on a clean layout. The grid check found 13,374 parts cut off from
+the main part of VDD, holding 14,632 cell pins and 0 block pins, and reported that the connectivity
+check of VDD failed. The check script (``flow/iotlb_slice/checks.tcl``) then printed the line below,
+which is quoted here without the message code that it carried at its end::
 
-  [WARNING PSM-9098] Cut off from the main part of net VDD: 13374 part(s) with 14632 cell and 0 block pins.
-  [ERROR PSM-0069] Check connectivity failed on VDD.
-  checks: FAIL supply VDD is not whole: PSM-0069
+  checks: FAIL supply VDD is not whole
 
 Global placement leaves the cells between rows, so their rails touch no grid rail until detailed
 placement. The check now asks the grid alone (``-floorplanning``), macros included, and separately
@@ -25,7 +26,7 @@ delay removed, failed every check that it should::
 ==========================  ==================  ==================
 Check on the clean slice    Before              After
 ==========================  ==================  ==================
-Supply check                fails (PSM-0069)    passes
+Supply check                fails on VDD        passes
 Other checks                pass                pass
 Run through global place    8 s                 8 s
 ==========================  ==================  ==================

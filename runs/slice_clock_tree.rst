@@ -14,13 +14,13 @@ First try: SRAMs on a leaf's input net
 The first script joined each SRAM clock pin straight to the input net of the nearest leaf buffer
 that drives ungated registers. The only ungated registers sit near the pin field, 68 to 124 um from
 the macro row, so four SRAM pins (25 fF each) ended on one long net. The SRAMs were clocked 300 ps
-after the registers, and hold repair ran into its buffer limit::
+after the registers, and hold repair ran into its buffer limit.
 
-  [INFO CTS-0901]  Latency 256.0 - 267.5 ps, skew 11.6 ps, largest slew at a register 35.3 ps
-    577.1 source latency u_pipe.way_macros[3].u_data.u_macro/clk ^
-  [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 3846 buffers
-  [INFO LPN-0116] The worst path runs from u_missq.install_entry_q\[0\]$_SDFFE_PP0P_/CLK to
-    u_pipe.way_macros\[1\].u_data.u_macro/wd_in[1], with slack -14.175.
+The tree builder reported register latencies of 256.0 to 267.5 ps, a skew of 11.6 ps and a largest
+slew at a register of 35.3 ps, while the clock reached ``u_pipe.way_macros[3].u_data.u_macro/clk``
+at 577.1 ps. Hold repair reached the maximum buffer count and stopped after inserting 3,846
+buffers. The worst path then ran from ``u_missq.install_entry_q\[0\]$_SDFFE_PP0P_/CLK`` to
+``u_pipe.way_macros\[1\].u_data.u_macro/wd_in[1]`` with a slack of -14.175 ps.
 
 Fix: a buffer for each way
 --------------------------

@@ -4,13 +4,14 @@ Slice: first placement of the full RTL
 The first full-size slice RTL (``WAYS`` = 4, eight fakeram_256x64) was synthesized at the slow
 corner with RVT and LVT cells and taken through floorplan, scan swap, timing-driven global placement,
 scan stitching, port buffers, repair and detailed placement. It met timing at SS with 5% derates on
-cells and nets, 10% on the SRAMs, 35 ps of setup uncertainty and ideal clocks, with slack to spare::
+cells and nets, 10% on the SRAMs, 35 ps of setup uncertainty and ideal clocks, with slack to spare.
+Synthesis reported 14,761 cells, 3,513 of them registers, area 7,648.4 um2, and met the 1,111 ps
+clock on its own estimate with 0 ps to spare. Detailed placement reported a utilization of 52.6%.
+The flow and the timer printed::
 
-  [FLOW-040] 14761 cells, 3513 of them registers, area 7648.4; the clock of 1111 ps is met with 0 ps to spare
   scan: 3513 flops swapped for scan flops
   scan: 282 clock gates with scan_en on their test enable
   chains: chain 0 holds 293 flops
-  [INFO DPL-0009] Utilization: 52.6%
   worst slack max 114.9
   tns max 0.0
   worst slack min 39.7

@@ -10,10 +10,9 @@ no layout, so its cell stays empty and the checks take it as a black box.
 Spacing between back-to-back macros
 -----------------------------------
 
-The first detailed route ended with three markers, one at each place where two pairs of macros stand
-back to back::
+The first detailed route ended with 3 violations left after 6 rounds, one at each place where two
+pairs of macros stand back to back. The router's violation report gives them as::
 
-  [WARNING DRT-9910] 3 violations are left after 6 rounds; this layout does not close.
   violation type: Metal Spacing
     srcs: inst:u_pipe.way_macros\[0\].u_data.u_macro inst:u_pipe.way_macros\[1\].u_tag.u_macro
     bbox = (41.6140, 59.5200) - (41.6340, 101.5200) on Layer M4
@@ -24,21 +23,17 @@ neighbouring pairs at least one site (0.054 um) apart, and narrows each channel 
 make that room, so the outline stays 162.108 x 103.680 um. The channels are now 5.906 to 5.960 um
 and the gaps 0.074 to 0.128 um.
 
-The first fill also stopped (``DPL-0050 No fillers found for LVTN``), because the rows hold LVT
-cells too. The fill list now has both flavours of FILLER and FILLERxp5. Decap cells are left out,
-since cells added after routing can break spacing to the wires.
+The first fill also stopped with no filler cells found for LVTN, because the rows hold LVT cells
+too. The fill list now has both flavours of FILLER and FILLERxp5. Decap cells are left out, since
+cells added after routing can break spacing to the wires.
 
 Result
 ------
 
 Global routing on the repaired placement left one track of overflow on one gcell edge, with no edge
-short of tracks, and the detailed route closed with no violations::
-
-  [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
-  [INFO GRT-9011] Tightest area (75.2, 21.7) (77.5, 23.9) um: 88% of what detailed routing can fill
-  [INFO DRT-0198] Complete detail routing.
-  Total wire length = 152450 um.
-  Total number of vias = 198477.
+short of tracks. Its tightest area, from (75.2, 21.7) to (77.5, 23.9) um, used 88% of what
+detailed routing can fill. The detailed route completed with no violations, 152,450 um of wire and
+198,477 vias.
 
 ===================================  ===========================  ===========================
 Figure                               Global route                 Detailed route, extracted

@@ -5,9 +5,10 @@ The slice RTL changed after the first placement (62 more flops, 15,014 cells aft
 14,761), and the flow rebuilt every stage from its changed inputs. The outline stayed the same,
 since the macro row still sets the core width, and utilization rose from 52.5% to 52.7%. The
 slack fell by three quarters, all on the path family that was already the deepest: the miss queue's
-answered flags through the answer choice into the response register::
+answered flags through the answer choice into the response register. Synthesis reported 15,014
+cells, 3,575 of them registers, and an area of 7,683.6 um2. The timing lines and the worst path
+read::
 
-  [FLOW-040] 15014 cells, 3575 of them registers, area 7683.6
   timing: 4_place setup 40.4 ps, TNS 0.0 ps, hold 40.2 ps
   timing: 4_place.global_route setup 29.8 ps, TNS 0.0 ps, hold 39.8 ps
 

@@ -46,7 +46,7 @@ corner with global-route parasitics and ideal clocks::
 Figure                                             Before            After
 =================================================  ================  ================
 Cells after synthesis                              28,132            27,890
-Synthesis estimate (FLOW-040), whole top           +16 ps            +8 ps
+Synthesis slack estimate, whole top                +16 ps            +8 ps
 Synthesis, bind_mask path before repair            -45.4 ps          -73.3 ps
 Placed, worst ``u_ctx.bind_mask``                  +46.0 ps          +108.2 ps
 Placed, worst ``u_ctx.pick_entry_q``               +148.6 ps         +109.9 ps

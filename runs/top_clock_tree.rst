@@ -31,16 +31,16 @@ Extraction without wires
 ------------------------
 
 The first routed run read setup +143.9 ps and hold -22.0 ps, with the slice pins at 116 ps. The
-router's ``extract_parasitics`` hands nothing to the timer unless it gets ``-for_timing``::
+router's ``extract_parasitics`` had handed nothing to the timer. Its log noted that timing and
+power see none of the extracted wires until ``write_spef`` and ``read_spef`` bring them in.
 
-  [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this
-  extraction; -for_timing brings it at once.
-
-The route stage and the Liberty views now extract with ``-for_timing``. On the same layout the
-timing then read +43.0 ps and +4.3 ps, and routed repair (``repair_routed_timing`` with a 10 ps hold
-margin) left +3.1 ps and +12.4 ps. The top was then built again on the slice's routed views at its
-1.6:1 outline (165.888 x 103.680 um, internal latency 180 to 244 ps at SS), with the sign-off fixes
-of ``top_first_signoff.rst``, and routed to +1.6 ps and +12.5 ps.
+The route stage and the Liberty views now hand the extraction to the timer by ``write_spef`` and
+``read_spef``. On the same layout the timing then read +43.0 ps and +4.3 ps, and routed repair (a
+round of timing repair with routing again, here with a 10 ps hold margin) left setup at +3.1 ps
+and hold at +12.4 ps. That repair now runs in the ECO stage (``flow/eco.tcl``, stage ``7_eco``)
+after the route stage. The top was then built again on the slice's routed views at its 1.6:1
+outline (165.888 x 103.680 um, internal latency 180 to 244 ps at SS), with the sign-off fixes of
+``top_first_signoff.rst``, and routed to +1.6 ps and +12.5 ps.
 
 =====================================  ==============  ==============  ==============  ==============
 Figure (routed, extracted)             Trial, SS       Trial, FF       Final, SS       Final, FF
@@ -57,5 +57,6 @@ block, which needs both levels' sign-off parasitics. In the final run the slice 
 16 ps, because the slice columns do not sit at equal distances from the trunk, and that spread adds
 to the slice's own 64 ps. The top's own registers spread over 19 ps after the tree and over 52 ps
 after routed repair, so the final estimate of 96 ps leaves almost nothing of the 100 ps limit. The
-next step is to balance the slice pins and hold the top's tree during routed repair. The trial used slice views written from the slice's clock-tree database. Both
-rest on the SRAM's typical-only view, so every figure is an estimate.
+next step is to balance the slice pins and hold the top's tree during routed repair. The trial used
+slice views written from the slice's clock-tree database. Both rest on the SRAM's typical-only
+view, so every figure is an estimate.

@@ -1,18 +1,20 @@
 Top global route: walker region and edge pins
 =============================================
 
-The first global route of the top after the clock tree stopped with ``GRT-0116``. Two causes were
-found and removed one at a time, each from a fresh floorplan, before detailed routing was started.
+The first global route of the top after the clock tree stopped on congestion that it could not
+clear. Two causes were found and removed one at a time, each from a fresh floorplan, before
+detailed routing was started.
 
 Walker interface at the east end
 --------------------------------
 
 Placement held every cell of ``u_ptw_if`` in an inclusive region over the last 100 um of the spine.
 After the tree, hold repair and global-route repair, its walk buffers and fill decode had piled up
-against the region's west edge, and global routing could not clear that line::
+against the region's west edge, and global routing could not clear that line. The first routes
+overflowed by 21,126 tracks on 12,458 gcell edges, 2,978 of them short of tracks. At the end
+1,064 tracks still overflowed on 1,059 gcell edges, 918 of them short of tracks. The congestion
+report marks the line::
 
-  [INFO GRT-9038] Overflow of the first routes: 21126 tracks on 12458 gcell edges, 2978 edges short of tracks.
-  [INFO GRT-9038] Overflow: 1064 tracks on 1059 gcell edges, 918 edges short of tracks.
   violation type: Horizontal congestion
         comment: capacity:20 usage:24 congestion:4
         bbox = (577.9800, 148.2000) - (578.5500, 148.7700) on Layer -
