@@ -147,7 +147,8 @@ check-ir-sum:
 	  --slice $(SLICE_SIGNOFF_OUT)/report.json --top $(TOP_SIGNOFF_OUT)/report.json)
 
 OWN_CHECKS := check-reset-xstate check-reset-xstate-netlist check-vt-share check-utilization check-channels \
-  check-flat-timing check-clock-tree check-idle-power check-scan-shift check-ir-sum
+  check-flat-timing check-clock-tree check-idle-power check-scan-shift check-ir-sum \
+  check-top-floorplan check-top-floorplan-routed check-top-floorplan-fails
 
 # Run every check, even after one fails, and fail at the end.
 .PHONY: own-checks

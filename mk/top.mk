@@ -122,6 +122,58 @@ top-views: $(TOP_VIEWS) $(TOP_VIEW_DIR)/$(TOP).gds
 top-early: $(TOP_DIR)/3_place.odb $(foreach corner,SS FF TT,$(SLICE_VIEW_DIR)/$(SLICE)_$(corner).lib)
 	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/3_place.def
 
+# floorplan and scan targets on the placed top, from the specification's figures
+TOP_FLOORPLAN_DEF ?= $(TOP_DIR)/3_place.def
+TOP_FLOORPLAN_CASES := tests/cases/check_top_floorplan
+TOP_DAMAGED := $(TOP_DIR)/damaged
+check_top_floorplan = KIT_LEFS="$(TOP_LEFS)" DOCS=$(3) SETTINGS=$(1) PLACED_DEF=$(2) \
+  openroad -no_splash -exit scripts/check_top_floorplan.tcl
+
+.PHONY: check-top-floorplan check-top-floorplan-routed check-top-floorplan-fails
+check-top-floorplan: $(TOP_DIR)/3_place.odb
+	@set -o pipefail; $(call check_top_floorplan,$(TOP_FLOW)/settings.tcl,$(TOP_FLOORPLAN_DEF),doc) 2>&1 \
+	  | grep -E "^(check_top_floorplan|FIGURE|Error)"
+
+# the same on the latest routed layout, where the signal wires exist
+check-top-floorplan-routed:
+	@$(MAKE) --no-print-directory check-top-floorplan TOP_FLOORPLAN_DEF=$(TOP_LAYOUT_DEF)
+
+# The check must fail on each copy of the placed top, its settings or the documents that holds one fault,
+# with the message given, and pass on the real layout.
+# $(call expect_top_fault,CASE,SETTINGS,LAYOUT,DOCUMENTS,MESSAGE)
+define expect_top_fault
+	@$(call check_top_floorplan,$(2),$(3),$(4)) > $(TOP_DAMAGED)/$(1).log 2>&1; status=$$?; \
+	  grep -E "FAIL  |^Error" $(TOP_DAMAGED)/$(1).log | sed "s/^/$(1): /"; \
+	  if [ $$status -eq 0 ]; then echo "check-top-floorplan-fails: FAIL $(1) passed"; exit 1; fi; \
+	  grep -q -- "$(5)" $(TOP_DAMAGED)/$(1).log \
+	    || { echo "check-top-floorplan-fails: FAIL $(1) failed without '$(5)'"; exit 1; }
+endef
+
+check-top-floorplan-fails: $(TOP_DIR)/3_place.odb
+	@mkdir -p $(TOP_DAMAGED)/doc
+	@$(call check_top_floorplan,$(TOP_FLOW)/settings.tcl,$(TOP_DIR)/3_place.def,doc) > $(TOP_DAMAGED)/real.log 2>&1 \
+	  || { grep -E "FAIL|^Error" $(TOP_DAMAGED)/real.log; echo "check-top-floorplan-fails: FAIL on the real layout"; exit 1; }
+	@echo "real: $$(grep -E "PASS" $(TOP_DAMAGED)/real.log)"
+	@set -o pipefail; KIT_LEFS="$(TOP_LEFS)" PLACED_DEF=$(TOP_DIR)/3_place.def DAMAGED_DIR=$(TOP_DAMAGED) \
+	  openroad -no_splash -exit $(TOP_FLOORPLAN_CASES)/damage.tcl 2>&1 | grep -E "^damage:|^Error"
+	@sed "s/chains of at most/chains of up to/" doc/specification.rst > $(TOP_DAMAGED)/doc/specification.rst
+	@cp doc/integration.rst $(TOP_DAMAGED)/doc/
+	$(call expect_top_fault,pin_edge,$(TOP_FLOW)/settings.tcl,$(TOP_DAMAGED)/pin_edge.def,doc,tr2_req_valid is on the north edge)
+	$(call expect_top_fault,clock_pin,$(TOP_FLOW)/settings.tcl,$(TOP_DAMAGED)/clock_pin.def,doc,FAIL  clk at x)
+	$(call expect_top_fault,slice_row,$(TOP_FLOW)/settings.tcl,$(TOP_DAMAGED)/slice_row.def,doc,FAIL  slice 1 at)
+	$(call expect_top_fault,slice_orient,$(TOP_FLOW)/settings.tcl,$(TOP_DAMAGED)/slice_orient.def,doc,FAIL  slice 6 at)
+	$(call expect_top_fault,channel,$(TOP_FLOW)/settings.tcl,$(TOP_DAMAGED)/channel.def,doc,FAIL  north channel)
+	$(call expect_top_fault,pin_layer,$(TOP_FLOW)/settings.tcl,$(TOP_DAMAGED)/pin_layer.def,doc,at most on M7 apb_)
+	$(call expect_top_fault,signal_wire,$(TOP_FLOW)/settings.tcl,$(TOP_DAMAGED)/signal_wire.def,doc,tr0_req_valid on M9)
+	$(call expect_top_fault,chain_length,$(TOP_FLOW)/settings.tcl,$(TOP_DAMAGED)/chain_length.def,doc,FAIL  chain 0 holds)
+	$(call expect_top_fault,chain_clock,$(TOP_FLOW)/settings.tcl,$(TOP_DAMAGED)/chain_clock.def,doc,FAIL  chain 3 holds)
+	$(call expect_top_fault,settings_layers,$(TOP_FLOORPLAN_CASES)/signal_m8.tcl,$(TOP_DIR)/3_place.def,doc,FAIL  settings: signal_layers)
+	$(call expect_top_fault,settings_channel,$(TOP_FLOORPLAN_CASES)/wide_channel.tcl,$(TOP_DIR)/3_place.def,doc,FAIL  settings: slice_channel)
+	$(call expect_top_fault,settings_chains,$(TOP_FLOORPLAN_CASES)/long_chains.tcl,$(TOP_DIR)/3_place.def,doc,FAIL  settings: scan_chain_limit)
+	$(call expect_top_fault,missing_layout,$(TOP_FLOW)/settings.tcl,$(TOP_DAMAGED)/missing.def,doc,cannot read)
+	$(call expect_top_fault,reworded_specification,$(TOP_FLOW)/settings.tcl,$(TOP_DIR)/3_place.def,$(TOP_DAMAGED)/doc,cannot read)
+	@echo "check-top-floorplan-fails: PASS on the real layout, FAIL on each of 14 faults"
+
 # Full sign-off of the routed top at every corner. It needs the slice's own run on the same GDS and RTL.
 top-signoff: $(TOP_DIR)/7_eco.odb $(TOP_VIEW_DIR)/$(TOP).gds $(foreach corner,SS FF TT,$(SLICE_VIEW_DIR)/$(SLICE)_$(corner).lib)
 	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)

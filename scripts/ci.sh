@@ -28,7 +28,7 @@ run_check() {
 top_jobs="${CI_TOP_JOBS:-6}"
 slice_jobs="${CI_SLICE_JOBS:-4}"
 checks=(top-function slice-function model-selftest slice-flow slice-equivalence slice-floorplan
-  slice-floorplan-faults setup-faults slice-early top-early)
+  slice-floorplan-faults setup-faults slice-early top-early top-floorplan top-floorplan-faults)
 
 # lane 1: the top's sources, bench, coverage and mutants
 (
@@ -43,7 +43,8 @@ checks=(top-function slice-function model-selftest slice-flow slice-equivalence 
   run_check model-selftest make model-selftest
 ) &
 
-# lane 3: the slice through global placement and its proof, then every level's constraints
+# lane 3: the slice through global placement and its proof, every level's constraints, then the
+# placed top's floorplan and chains
 (
   run_check slice-flow make ci-flow
   run_check slice-equivalence make slice-equivalence
@@ -52,6 +53,8 @@ checks=(top-function slice-function model-selftest slice-flow slice-equivalence 
   run_check setup-faults make setup-fails
   run_check slice-early make slice-early
   run_check top-early make top-early
+  run_check top-floorplan make check-top-floorplan
+  run_check top-floorplan-faults make check-top-floorplan-fails
 ) &
 
 wait

@@ -86,7 +86,7 @@ and copied into `build/` at build time without the withdrawn
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls: the bench, coverage and mutants at both levels, the reference model's self-test, the slice through global placement with its equivalence proof and floorplan check, and the early sign-off of both levels |
+| `make ci` | The test command that `.ci/run` calls: the bench, coverage and mutants at both levels, the reference model's self-test, the slice through global placement with its equivalence proof and floorplan check, the early sign-off of both levels, and the floorplan and scan check of the placed top with its planted faults |
 | `make sim` | Every bench run in the simulator |
 | `make model` | The Murphi models of the message protocol and the slice pipeline (not in CI) |
 | `make slice-route`, `make top-route` | Each level to a routed database and GDS |
