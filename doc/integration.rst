@@ -100,7 +100,7 @@ lengths.
 Floorplan and pin edges
 =======================
 
-The block is a rectangle of 678.492 x 259.200 um, with the slices in two
+The block is a rectangle of 693.648 x 263.520 um, with the slices in two
 rows of four around a central spine. The outline becomes
 fixed at RTL freeze and is given by the LEF.
 

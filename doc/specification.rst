@@ -783,19 +783,19 @@ global-route congestion map.
      - Layout
    * - Slice
      - 164 x 102 um
-     - 162.108 x 101.520 um
+     - 165.888 x 103.680 um
    * - Channel between slices
      - 10 um
-     - 10.02 um
+     - 10.032 um
    * - Spine
      - 56 um
-     - 56.16 um
+     - 56.160 um
    * - Die width, 4 slices and 3 channels
      - 686 um
-     - 678.492 um
+     - 693.648 um
    * - Die height, 2 slices and the spine
      - 260 um
-     - 259.200 um
+     - 263.520 um
 
 The port registers and the context compressor sit at the spine's centre.
 Each slice's request and response logic faces that slice's pin field. The
