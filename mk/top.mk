@@ -177,3 +177,35 @@ check-top-floorplan-fails: $(TOP_DIR)/3_place.odb
 # Full sign-off of the routed top at every corner. It needs the slice's own run on the same GDS and RTL.
 top-signoff: $(TOP_DIR)/7_eco.odb $(TOP_VIEW_DIR)/$(TOP).gds $(foreach corner,SS FF TT,$(SLICE_VIEW_DIR)/$(SLICE)_$(corner).lib)
 	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
+
+# Cells of the top by class at every stage, and the hold slack that its hold buffers leave. The
+# slack is read on sign-off's own parasitics of the routed top, so a sign-off run comes first.
+TOP_STAGES := 1_floorplan 2_scan 3_place 4_cts 5_global_route 6_route
+TOP_CLASS_DIR := $(TOP_DIR)/classes
+TOP_SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics
+
+.PHONY: top-cell-classes top-hold-slack
+top-cell-classes: $(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb)
+	@rm -rf $(TOP_CLASS_DIR) && mkdir -p $(TOP_CLASS_DIR)
+	@for stage in $(TOP_STAGES); do \
+	  CLASS_DB=$(TOP_DIR)/$$stage.odb CLASS_REFERENCE=$(TOP_CLASS_DIR)/synthesized.txt \
+	  CLASS_LIST=$(TOP_CLASS_DIR)/$$stage.classes $(LAYOUT) -threads 1 -no_splash -exit scripts/top_cell_classes.tcl \
+	    > $(TOP_CLASS_DIR)/$$stage.log 2>&1 || { tail $(TOP_CLASS_DIR)/$$stage.log; exit 1; }; \
+	  grep "^top_cell_classes:" $(TOP_CLASS_DIR)/$$stage.log; \
+	done
+
+# $(call hold_run,CORNER,MODE)
+define hold_run
+	@HOLD_RUN=$(2).$(1) HOLD_TABLE=$(TOP_CLASS_DIR)/$(2).$(1).txt HOLD_DB=$(TOP_DIR)/6_route.odb \
+	  HOLD_LIBS="$(TOP_LIBS_$(1))" HOLD_SPEF=$(TOP_SIGNOFF_SPEF)/$(1).spef HOLD_SDC=constraints/$(TOP).$(2).sdc \
+	  $(LAYOUT) -threads 2 -no_splash -exit scripts/top_hold_slack.tcl > $(TOP_CLASS_DIR)/$(2).$(1).log 2>&1 \
+	  || { tail $(TOP_CLASS_DIR)/$(2).$(1).log; exit 1; }
+	@grep "^top_hold_slack: .* setup" $(TOP_CLASS_DIR)/$(2).$(1).log
+
+endef
+
+top-hold-slack: top-cell-classes $(TOP_SIGNOFF_SPEF)/SS.spef $(TOP_SIGNOFF_SPEF)/FF.spef
+	$(foreach corner,SS FF,$(foreach mode,func shift,$(call hold_run,$(corner),$(mode))))
+	@HOLD_CLASSES=$(TOP_CLASS_DIR)/6_route.classes HOLD_REMOVABLE=$(TOP_CLASS_DIR)/removable.txt \
+	  HOLD_TABLES="$(foreach run,func.SS func.FF shift.SS shift.FF,$(TOP_CLASS_DIR)/$(run).txt)" \
+	  $(LAYOUT) -threads 1 -no_splash -exit scripts/top_hold_removal.tcl | grep "^top_hold_removal:"
