@@ -124,7 +124,7 @@ if {![llength $needs]} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {[lsearch -glob $needs "* hold *"] >= 0} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin {*}[router_options repair_timing]
   }
 
   # Legalize the new and resized cells around the cells that stay.

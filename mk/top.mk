@@ -180,7 +180,7 @@ top-signoff: $(TOP_DIR)/7_eco.odb $(TOP_VIEW_DIR)/$(TOP).gds $(foreach corner,SS
 
 # Cells of the top by class at every stage, and the hold slack that its hold buffers leave. The
 # slack is read on sign-off's own parasitics of the routed top, so a sign-off run comes first.
-TOP_STAGES := 1_floorplan 2_scan 3_place 4_cts 5_global_route 6_route
+TOP_STAGES := 1_floorplan 2_scan 3_place 4_cts 5_global_route 6_route 7_eco
 TOP_CLASS_DIR := $(TOP_DIR)/classes
 TOP_SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics
 
@@ -196,7 +196,7 @@ top-cell-classes: $(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb)
 
 # $(call hold_run,CORNER,MODE)
 define hold_run
-	@HOLD_RUN=$(2).$(1) HOLD_TABLE=$(TOP_CLASS_DIR)/$(2).$(1).txt HOLD_DB=$(TOP_DIR)/6_route.odb \
+	@HOLD_RUN=$(2).$(1) HOLD_TABLE=$(TOP_CLASS_DIR)/$(2).$(1).txt HOLD_DB=$(TOP_DIR)/7_eco.odb \
 	  HOLD_LIBS="$(TOP_LIBS_$(1))" HOLD_SPEF=$(TOP_SIGNOFF_SPEF)/$(1).spef HOLD_SDC=constraints/$(TOP).$(2).sdc \
 	  $(LAYOUT) -threads 2 -no_splash -exit scripts/top_hold_slack.tcl > $(TOP_CLASS_DIR)/$(2).$(1).log 2>&1 \
 	  || { tail $(TOP_CLASS_DIR)/$(2).$(1).log; exit 1; }
@@ -206,6 +206,6 @@ endef
 
 top-hold-slack: top-cell-classes $(TOP_SIGNOFF_SPEF)/SS.spef $(TOP_SIGNOFF_SPEF)/FF.spef
 	$(foreach corner,SS FF,$(foreach mode,func shift,$(call hold_run,$(corner),$(mode))))
-	@HOLD_CLASSES=$(TOP_CLASS_DIR)/6_route.classes HOLD_REMOVABLE=$(TOP_CLASS_DIR)/removable.txt \
+	@HOLD_CLASSES=$(TOP_CLASS_DIR)/7_eco.classes HOLD_REMOVABLE=$(TOP_CLASS_DIR)/removable.txt \
 	  HOLD_TABLES="$(foreach run,func.SS func.FF shift.SS shift.FF,$(TOP_CLASS_DIR)/$(run).txt)" \
 	  $(LAYOUT) -threads 1 -no_splash -exit scripts/top_hold_removal.tcl | grep "^top_hold_removal:"

@@ -174,7 +174,7 @@ report_tree 5_cts.before_repair
 unset_case_analysis [get_ports scan_en]
 
 # repair setup and hold at both corners, with margin for flat timing at the top
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}[router_options repair_timing]
 detailed_placement
 check_placement
 

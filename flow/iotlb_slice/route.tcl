@@ -22,7 +22,7 @@ unset_case_analysis [get_ports scan_en]
 
 # repair on global-route parasitics
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}[router_options repair_timing]
 detailed_placement
 check_placement
 global_route -start_incremental

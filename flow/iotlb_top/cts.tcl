@@ -64,8 +64,9 @@ estimate_parasitics -placement
 source $flow_dir/tree_report.tcl
 report_tree 4_cts.before_repair
 
-# repair setup and hold at both corners
-repair_timing -setup -hold -hold_margin $hold_margin
+# Repair setup at both corners. Hold waits for the global routes, where the wires are known, so that
+# it is padded once.
+repair_timing -setup
 detailed_placement
 check_placement
 

@@ -16,12 +16,17 @@ global_route -verbose -congestion_report_file $reports/5_global_route.congestion
 estimate_parasitics -global_routing
 report_timing_summary 5_global_route.first
 
-# Repair on global-route parasitics, then route the changed nets again. The timer gives the scan_en
-# tree no slew while case analysis holds it low, so the tree is repaired with the case lifted, and
-# with a margin for the detailed routes.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20
-set_case_analysis 0 [get_ports scan_en]
+# Repair on global-route parasitics, then route the changed nets again. Limits are repaired only
+# where the timer finds one broken, with the cases of the scan ports lifted, because the router's
+# repair also buffers nets over the slices against coupling, which no limit of the block asks for.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set limit_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+puts "global route: $limit_violations pins over their slew, load or fanout limits"
+if {$limit_violations > 0} {
+  repair_design -slew_margin 20
+}
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Give every input port that still meets a gate, a flop or a slice pin directly a buffer of its own,
 # held by dont_touch. Repair leaves short nets alone, such as apb_presetn and the scan inputs of the
@@ -50,7 +55,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "global route: $port_buffers input ports buffered"
 
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}[router_options repair_timing]
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -38,11 +38,15 @@ source $flow_dir/stitch.tcl
 estimate_parasitics -placement
 report_timing_summary 3_global_place
 
+# scan_mode is held by case analysis in both modes, so its port buffer is placed by hand
+insert_buffer -buffer_cell $port_buffer -net scan_mode -buffer_name scan_mode_buffer -net_name scan_mode_buffered
+
 # Repair slew, load and fanout, then legalize. Case analysis is lifted for it, so that scan_en gets
-# a buffer tree of its own, since the timer gives a net held constant no slew to repair.
-unset_case_analysis [get_ports scan_en]
+# a buffer tree of its own and the long scan_mode wire to the reset bypasses gets repeaters, since
+# the timer gives a net held constant no slew to repair.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 
 # setup repair before the tree
