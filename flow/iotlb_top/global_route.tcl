@@ -28,16 +28,16 @@ if {$limit_violations > 0} {
 }
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# Give every input port that still meets a gate, a flop or a slice pin directly a buffer of its own,
-# held by dont_touch. Repair leaves short nets alone, such as apb_presetn and the scan inputs of the
-# two west slices.
+# Give every port that still meets a gate, a flop or a slice pin directly a buffer of its own, held
+# by dont_touch. Repair leaves short nets alone, such as apb_presetn and the scan pins of the two
+# west slices.
 set clock_ports {}
 foreach clock [all_clocks] {
   lappend clock_ports {*}[lmap source [get_property $clock sources] {get_full_name $source}]
 }
 set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+  if {[$bterm getIoType] ni {INPUT OUTPUT} || [$bterm getName] in $clock_ports} continue
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
   set direct 0
@@ -53,7 +53,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     incr port_buffers
   }
 }
-puts "global route: $port_buffers input ports buffered"
+puts "global route: $port_buffers ports buffered"
 
 repair_timing -setup -hold -hold_margin $hold_margin {*}[router_options repair_timing]
 detailed_placement
