@@ -23,27 +23,37 @@ run_check() {
   fi
 }
 
-# The three lanes run side by side. The top's mutants take longest, so that lane gets the most threads,
-# and the layout lane keeps the flow's own thread counts so that its results match a full build.
+# The lanes run side by side. The mutant draws take longest, so each has a lane of its own with the
+# most threads, and the layout lane keeps the flow's own thread counts so that its results match a
+# full build.
 top_jobs="${CI_TOP_JOBS:-6}"
 slice_jobs="${CI_SLICE_JOBS:-4}"
-checks=(top-function slice-function model-selftest slice-flow slice-equivalence slice-floorplan
-  slice-floorplan-faults setup-faults slice-early top-early top-floorplan top-floorplan-faults)
+bench_jobs="${CI_BENCH_JOBS:-2}"
+checks=(top-bench top-mutants slice-bench slice-mutants model-selftest slice-flow slice-equivalence
+  slice-floorplan slice-floorplan-faults setup-faults slice-early top-early top-floorplan top-floorplan-faults)
 
-# lane 1: the top's sources, bench, coverage and mutants
+# lanes 1 and 2: the top's mutants, and beside them its sources, bench and coverage
 (
-  run_check top-function signoff run signoff/iotlb_top.toml -j "${top_jobs}" \
-    --only lock,design,bench,coverage,mutants --out build/ci/top-function
+  run_check top-mutants signoff run signoff/iotlb_top.toml -j "${top_jobs}" \
+    --only mutants --out build/ci/top-mutants
+) &
+(
+  run_check top-bench signoff run signoff/iotlb_top.toml -j "${bench_jobs}" \
+    --only lock,design,bench,coverage --out build/ci/top-bench
 ) &
 
-# lane 2: the slice's sources, bench, coverage and mutants, then the reference model
+# lanes 3 and 4: the slice's mutants, and beside them its sources, bench, coverage and reference model
 (
-  run_check slice-function signoff run signoff/iotlb_slice.toml -j "${slice_jobs}" \
-    --only lock,design,bench,coverage,mutants --out build/ci/slice-function
+  run_check slice-mutants signoff run signoff/iotlb_slice.toml -j "${slice_jobs}" \
+    --only mutants --out build/ci/slice-mutants
+) &
+(
+  run_check slice-bench signoff run signoff/iotlb_slice.toml -j "${bench_jobs}" \
+    --only lock,design,bench,coverage --out build/ci/slice-bench
   run_check model-selftest make model-selftest
 ) &
 
-# lane 3: the slice through global placement and its proof, every level's constraints, then the
+# lane 5: the slice through global placement and its proof, every level's constraints, then the
 # placed top's floorplan and chains
 (
   run_check slice-flow make ci-flow
