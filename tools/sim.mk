@@ -9,14 +9,17 @@ design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")
 SIM_RTL := $(call design_list,d["files"])
 SIM_BENCH := $(call design_list,d["bench"]["files"])
 SIM_MODELS_BENCH := $(sort $(wildcard sim/*.v sim/*.sv))
-SIM_FILES := $(SIM_RTL) $(SIM_MODELS_BENCH) $(SIM_BENCH)
+
+# The slice watch looks inside the design, which the sign-off bench may not, so only these runs bind it.
+SIM_WATCH := tb/iotlb_slice_watch.sv
+SIM_FILES := $(SIM_RTL) $(SIM_MODELS_BENCH) $(SIM_BENCH) $(SIM_WATCH)
 SIM_RUNS := $(shell python3 -c 'import json; [print(r.replace(" ", ",")) for r in json.load(open("design.json"))["bench"]["plusargs"]]')
 
 VERILATOR_DIR := $(SIM_DIR)/verilator
 VERILATOR_BENCH := $(VERILATOR_DIR)/Viotlb_tb
 POPPY_DIR := $(SIM_DIR)/poppy
 
-$(SIM_DIR)/files.f: design.json
+$(SIM_DIR)/files.f: design.json tools/sim.mk
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(SIM_FILES) > $@
 
@@ -37,7 +40,8 @@ sim-verilator: $(VERILATOR_BENCH)
 	  echo "sim: $$args"; \
 	  $(VERILATOR_BENCH) $$args +period_ns=$(SIM_PERIOD_NS) > $(VERILATOR_DIR)/runs/$$name.log 2>&1; \
 	  grep -E "^(FIGURE|ERROR)" $(VERILATOR_DIR)/runs/$$name.log | head -12; \
-	  if [ "$$(grep -v '^- ' $(VERILATOR_DIR)/runs/$$name.log | grep -v '^\s*$$' | tail -1)" = "BENCH PASS" ]; then \
+	  grep "^slice watch:" $(VERILATOR_DIR)/runs/$$name.log; \
+	  if [ "$$(grep -v -e '^- ' -e '^slice watch:' $(VERILATOR_DIR)/runs/$$name.log | grep -v '^\s*$$' | tail -1)" = "BENCH PASS" ]; then \
 	    passed=$$((passed + 1)); echo "sim: $$args passed"; \
 	  else failed=$$((failed + 1)); echo "sim: $$args FAILED"; fi; \
 	done; \
@@ -58,7 +62,7 @@ sim: $(SIM_DIR)/files.f
 	  poppy sim -f $(SIM_DIR)/files.f -Itb --top iotlb_tb --timescale 1ns/1ps --seed $${seed:-1} \
 	    --threads $(SIM_THREADS) --cache $(POPPY_DIR)/cache $$start $$args +period_ns=$(SIM_PERIOD_NS) \
 	    > $(POPPY_DIR)/runs/$$name.log 2>&1; status=$$?; \
-	  grep -E "^(FIGURE|ERROR)" $(POPPY_DIR)/runs/$$name.log | head -12; \
+	  grep -E "^(FIGURE|ERROR|slice watch:)" $(POPPY_DIR)/runs/$$name.log | head -14; \
 	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(POPPY_DIR)/runs/$$name.log; then \
 	    passed=$$((passed + 1)); echo "sim: $$args passed"; \
 	  else failed=$$((failed + 1)); echo "sim: $$args FAILED"; fi; \
