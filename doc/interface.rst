@@ -810,11 +810,28 @@ rises once every valid bit is clear and every open miss entry is marked not
 to be installed. ``range_ack`` rises after a full pass of 256 sets that
 started after ``range_req`` rose.
 
+The top raises ``clear_req`` only for an invalidate all and ``range_req``
+only for a range invalidation of size 1 to 3, after the invalidation's
+transfer. Both handshakes are over, with request and acknowledge low at every
+slice, before ``inv_cpl_valid`` pulses.
+
 ``flush_mask[id]`` and ``flush_done[id]`` follow the same rule for each ID,
 with two differences that the specification describes under Releasing a
 flushing ID. ``flush_done[id]`` also falls while the mask is high whenever a
 request with the ID enters the slice, and the top keeps the mask low for at
 least 4 cycles after a release.
+
+Root clock gate
+---------------
+
+A slice's ports are quiet when no valid or credit pulse is high at them,
+every four-phase level equals its acknowledge, every request sent to the
+slice has been answered by ``rsp_valid`` or ``inv_done``, every walk has had
+its fill, and every request, landing-buffer and walk credit has come back.
+Once the ports of a slice have been quiet for 64 cycles, its root clock gate
+passes no edge until the next command arrives. The bound covers the installs
+of filled miss entries that can still run behind quiet ports, at most eight
+of them, each followed by the three cycles that its entry stays open.
 
 Where requests meet
 ===================

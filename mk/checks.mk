@@ -146,7 +146,7 @@ check-ir-sum:
 	$(call run_check,check_ir_sum,$(PYTHON) scripts/check_ir_sum.py \
 	  --slice $(SLICE_SIGNOFF_OUT)/report.json --top $(TOP_SIGNOFF_OUT)/report.json)
 
-OWN_CHECKS := check-reset-xstate check-reset-xstate-netlist check-vt-share check-utilization check-channels \
+OWN_CHECKS := sim check-reset-xstate check-reset-xstate-netlist check-vt-share check-utilization check-channels \
   check-flat-timing check-clock-tree check-idle-power check-scan-shift check-ir-sum \
   check-top-floorplan check-top-floorplan-routed check-top-floorplan-fails
 

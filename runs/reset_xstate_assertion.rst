@@ -40,3 +40,14 @@ synthesis is identical, so the layout was not rebuilt for this change.
    * - ``check-reset-xstate`` verdict
      - FAIL
      - PASS
+
+The testbench in the simulator
+------------------------------
+
+The same assertion had made every testbench run that starts from unknown register values end
+with exit status 1 in the simulator, as ``runs/bench_mutants.rst`` recorded before the fix. On
+the frozen RTL with the testbench of commit 3c8600e, ``make sim`` (``tools/sim.mk``, two
+threads) passes all twelve runs, each with exit status 0 and ``BENCH PASS``, in 37 s::
+
+  sim: +test=array +seed=11 passed
+  12 passed, 0 failed
