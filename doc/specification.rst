@@ -1074,6 +1074,35 @@ top's own logic is about 1.5 times the plan, mostly in the context match of
 four ports, the 32 landing entries and the spine registers. Neither level
 was padded or cut to reach a size.
 
+The routed layouts of commit 16953ed hold these standard cells, taps and
+fill aside:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Synthesized
+     - Routed
+   * - ``iotlb_slice``
+     - 15,201
+     - 17,561
+   * - ``iotlb_top``, own cells
+     - 27,775
+     - 38,633
+   * - Placed, eight slices and the top
+     -
+     - 179,121
+
+The slice grows by its port buffers, clock tree and hold buffers. The top
+grows mostly by repeaters on the spine wires to and from the slices and on
+the port nets, which setup repair at placement leaves, and by about 1,200
+hold buffers, most of them on scan shift paths and behind input ports,
+whose minimum delay of 0 ps is set against the mean register clock. The
+top's own cells stay about twice the plan and the whole design about 8%
+below it, for the reasons given above for synthesis. The breakdown by class
+is in ``runs/top_cell_classes.rst``.
+
 RTL freeze
 ==========
 

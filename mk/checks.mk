@@ -204,3 +204,26 @@ own-checks-faults:
 	$(call expect_failure,check_ir_sum,drop over 3.0% on VDD,$(PYTHON) scripts/check_ir_sum.py \
 	  --slice tests/cases/ir_sum/slice.json --top tests/cases/ir_sum/top.json)
 	@echo "own-checks-faults: PASS every check failed on its bad input"
+
+# Ten worst setup and hold ends of each level, mode and corner, on sign-off's layout and extraction.
+# A report for the sign-off record, not a check.
+WORST_DIR := $(CHECKS_DIR)/worst_paths
+WORST_LEVELS ?= iotlb_slice iotlb_top
+worst_libs = $(if $(filter iotlb_top,$(1)),$(TOP_LIBS_$(2)),$(KIT_LIBS_$(2)))
+
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(WORST_DIR)
+	@for level in $(WORST_LEVELS); do for mode in func shift; do for corner in SS TT FF; do \
+	  out=$(BUILD)/signoff/$$level; \
+	  case $$level.$$corner in \
+	    iotlb_slice.SS) libs="$(call worst_libs,iotlb_slice,SS)";; iotlb_slice.TT) libs="$(call worst_libs,iotlb_slice,TT)";; \
+	    iotlb_slice.FF) libs="$(call worst_libs,iotlb_slice,FF)";; iotlb_top.SS) libs="$(call worst_libs,iotlb_top,SS)";; \
+	    iotlb_top.TT) libs="$(call worst_libs,iotlb_top,TT)";; iotlb_top.FF) libs="$(call worst_libs,iotlb_top,FF)";; \
+	  esac; \
+	  REPORT_ODB=$$out/layout/final.odb REPORT_LIBS="$$libs" REPORT_SPEF=$$out/parasitics/$$corner.spef \
+	    REPORT_SDC=constraints/$$level.$$mode.sdc REPORT_OUT=$(WORST_DIR)/$$level.$$mode.$$corner.rpt \
+	    $(OPENROAD) -threads 1 scripts/report_worst_paths.tcl > $(WORST_DIR)/$$level.$$mode.$$corner.log 2>&1 \
+	    || { tail -5 $(WORST_DIR)/$$level.$$mode.$$corner.log; exit 1; }; \
+	  echo "worst paths: $$level $$mode $$corner in $(WORST_DIR)/$$level.$$mode.$$corner.rpt"; \
+	done; done; done

@@ -20,45 +20,54 @@ OpenROAD's commands alone.
 Runs
 ----
 
-Three builds in ``build/`` show each case. Each figure comes from the stage's own table
-(``reports/7_eco.table.rpt``), timed on the router's extraction.
+Four builds show each case. Each figure comes from the stage's own table
+(``reports/7_eco.table.rpt``), timed on the router's extraction. The last column is the clean build
+of the sign-off run of commit 16953ed (``runs/release_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Figure
-     - Slice, 70d16b9
+     - Slice, 16953ed
      - Top, 6e61aa4
      - Top, 70d16b9
+     - Top, 16953ed
    * - What fell short
      - nothing
      - SS setup +11.6 ps (aim 25)
      - FF hold +2.3 ps (aim 5), both modes
+     - FF hold +2.7 ps (aim 5), both modes
    * - Repair
      - none, layout kept
      - 12 cells resized, 39 nets routed again
      - 4 hold buffers, 10 nets routed again
+     - 2 hold buffers, 6 nets routed again
    * - SS setup, before and after
      - +95.3, +95.3 ps
      - +11.6, +15.8 ps
+     - +54.4, +54.4 ps
      - +54.4, +54.4 ps
    * - FF hold, before and after
      - +8.4, +8.4 ps
      - +10.5, +10.5 ps
      - +2.3, +5.1 ps
+     - +2.7, +5.1 ps
    * - Shift mode, SS setup and FF hold after
      - (as before)
      - +169.9, +10.5 ps
      - +247.5, +5.1 ps
+     - +244.3, +5.1 ps
    * - Router violations after the incremental route
      - none
      - none
      - none
-   * - Cells (slices counted as 8)
-     - 20,181, unchanged
+     - none
+   * - Cells, slices or SRAMs counted
+     - 17,569, unchanged
      - 56,157, unchanged
      - 38,632 to 38,636
+     - 38,639 to 38,641
 
 On the slice the saved DEF and netlist are the same as the route stage's, line for line. In the first
 top run setup repair stopped at +15.8 ps, short of its 25 ps aim. The stage printed that it was
@@ -71,4 +80,4 @@ Not checked
 -----------
 
 The stage was not run on a layout with slew, load or fanout violations, so that branch has run only
-in the trial above. Sign-off figures for the 70d16b9 layouts are in ``runs/release_signoff.rst``.
+in the trial above. Sign-off figures for the 16953ed layouts are in ``runs/release_signoff.rst``.

@@ -33,16 +33,16 @@ Breakdown
 
 ===================================  =========  ======  ======  ======  ======  ======  ======  ======  ========
 Class                                Synthesis  Scan    Place   Tree    Global  Route   Quiet,  Quiet,  Flow of
-                                                                        route           global  route   70d16b9,
+                                                                        route           global  route   16953ed,
                                                                                         route           change
 ===================================  =========  ======  ======  ======  ======  ======  ======  ======  ========
-Synthesized, kept                    27,604     27,604  23,474  22,697  21,287  21,286  19,972  19,972  18,119
-Synthesized, resized or Vt swapped   0          0       4,028   4,510   5,920   5,921   7,235   7,235   9,265
+Synthesized, kept                    27,604     27,604  23,474  22,697  21,287  21,286  19,972  19,972  18,118
+Synthesized, resized or Vt swapped   0          0       4,028   4,510   5,920   5,921   7,235   7,235   9,266
 Synthesized, removed                 0          0       102     397     397     397     397     397     383
 Rebuilt logic of setup repair        0          0       0       447     447     447     447     447     493
 Tie cells split per load             0          0       4       4       4       4       4       4       4
 Clock tree buffers (both clocks)     0          0       0       557     557     557     557     557     578
-Input port buffers                   0          0       0       0       20      20      32      32      103
+Input port buffers                   0          0       0       0       20      20      32      32      112
 Scan output buffers                  0          0       15      12      12      12      12      12      11
 Placement buffers, spine wires       0          0       6,424   4,638   4,617   4,617   4,638   4,638   4,918
 Placement buffers, port nets         0          0       1,772   1,628   1,514   1,514   1,628   1,628   1,352
@@ -53,16 +53,16 @@ Design repair, port nets             0          0       405     344     1,409   
 Design repair, scan_en tree          0          0       0       0       446     446     0       0       0
 Design repair, top logic             0          0       8       8       4,316   4,316   8       8       1
 Hold, scan shift paths               0          0       0       613     1,539   2,823   1,473   2,680   594
-Hold, from input ports               0          0       0       208     501     671     494     666     420
-Hold, from slice pins                0          0       0       0       245     257     286     291     82
+Hold, from input ports               0          0       0       208     501     671     494     666     419
+Hold, from slice pins                0          0       0       0       245     257     286     291     80
 Hold, into slice pins                0          0       0       60      60      60      60      60      0
-Hold, between top flops              0          0       0       1       91      136     102     164     106
-Standard cells in all                27,604     27,604  39,489  38,363  50,861  53,440  39,930  41,376  38,628
+Hold, between top flops              0          0       0       1       91      136     102     164     105
+Standard cells in all                27,604     27,604  39,489  38,363  50,861  53,440  39,930  41,376  38,633
 ===================================  =========  ======  ======  ======  ======  ======  ======  ======  ========
 
-The last column is the routed top of the flow as changed below, built in this checkout's
-``build/`` after commit 70d16b9. Its synthesis holds 27,775 cells, since it ran on the slice's
-views of that flow.
+The last column is the routed top of commit 16953ed, from the clean build of its sign-off run
+(``runs/release_signoff.rst``), with the flow as changed below. Its synthesis holds 27,775 cells,
+since it ran on the slice's views of that flow.
 
 The first row counts a cell as kept when its name and cell are unchanged, or when only the scan
 swap changed it. The scan shift row includes the hold buffers between ``scan_in`` and the first
@@ -228,18 +228,18 @@ second:
   router hook (``tools/layout_hooks.tcl``). This also holds for the slice, whose route stage then
   ended at +8.4 ps against +10.4 ps before.
 
-The hold margin of the change stage is set from sign-off's reading. On the slice of 70d16b9, the
-router read +8.4 ps and sign-off (``--only slack``) +5.2 ps.
+The hold margin of the change stage is set from sign-off's reading. On the slice of 16953ed, the
+router read +8.4 ps and sign-off +5.2 ps.
 
 ===================================  ==============  ==============
-Figure (router's extraction)         fbe548c         70d16b9
+Figure (router's extraction)         fbe548c         16953ed
 ===================================  ==============  ==============
-Standard cells of the top            53,440          38,628
+Standard cells of the top            53,440          38,633
 Design repair buffers                12,955          358
-Hold buffers                         3,947           1,202
+Hold buffers                         3,947           1,198
 Setup, func SS (ps)                  +26.5           +54.4
 Hold, FF, both modes (ps)            +12.8           +5.1
-Hold, SS, both modes (ps)            +36.2           +5.2
+Hold, SS, both modes (ps)            +36.2           +9.1
 ===================================  ==============  ==============
 
 Sign-off figures, power among them, for both columns are in ``runs/release_signoff.rst``.

@@ -1,0 +1,26 @@
+# Worst paths of one level, mode and corner
+
+set tag worst_paths
+foreach name {REPORT_ODB REPORT_LIBS REPORT_SPEF REPORT_SDC REPORT_OUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "$tag: FAIL $name is not set"
+    exit 1
+  }
+}
+
+# read sign-off's layout, the corner's views, its extraction and its constraints
+foreach lib $::env(REPORT_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(REPORT_ODB)
+read_spef $::env(REPORT_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(REPORT_SDC)
+set_propagated_clock [all_clocks]
+
+# ten ends of each kind, the worst path to each
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format summary \
+  -digits 1 > $::env(REPORT_OUT)
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format summary \
+  -digits 1 >> $::env(REPORT_OUT)
+puts "$tag: wrote $::env(REPORT_OUT)"
