@@ -23,26 +23,40 @@ Clocks and resets at the boundary
      - What you connect
    * - ``clk``
      - north, centre
-     - Core clock, 900 MHz. The block's own tree adds up to 595 ps of
-       insertion delay, which the Liberty view includes.
+     - Core clock, at the frequency given in the specification under
+       Clocking.
    * - ``rst_n``
      - north, centre
-     - Core reset, active low. Assert it at any time and hold it for at
-       least 32 ``clk`` cycles with the clock running. It is synchronized
-       inside, so you can release it at any time.
+     - Core reset, active low. Assert it at any time and hold it, with the
+       clock running, for at least the minimum length given in the
+       specification under Resets. It is synchronized inside, so you can
+       release it at any time.
    * - ``apb_pclk``
      - west
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, asynchronous to ``clk``
    * - ``apb_presetn``
      - west
-     - APB reset, active low. Hold it for at least 4 ``apb_pclk`` cycles
-       with the clock running.
+     - APB reset, active low. Hold it for at least its minimum length
+       (specification, Resets) with the clock running.
    * - ``scan_mode``
      - west
      - Tie to 0 in functional use.
 
 Both clocks must run while their resets are asserted, because every flop
 except the reset synchronizers is reset synchronously.
+
+Clock requirements
+------------------
+
+The block contains its own clock tree from ``clk`` to every register,
+including the eight slices. Each Liberty view is written with that tree
+propagated, so its setup, hold and clock-to-output arcs already include the
+insertion delay from ``clk`` to the port registers at the view's corner. You
+balance the chip's tree to the ``clk`` pin and must not add the block's
+insertion delay again. The skew inside the block is the block's own and is
+held to the target in the specification under Clocking. The skew between the
+``clk`` pin and the chip's flops that talk to the block is left to the chip,
+and you must cover it in the chip's own uncertainty.
 
 Reset sequencing
 ----------------
@@ -74,9 +88,10 @@ The block raises ``ptw_link_req`` once it is out of reset and sees
 ``ptw_link_ack`` low. Your walker must then discard every walk and fill that
 it holds from earlier work, raise ``ptw_link_ack``, and send credits from the
 following cycle. It must react to every change of ``ptw_link_req`` within
-16 ``clk`` cycles, including its synchronizer, so that the block's minimum
-core reset covers the whole handshake, and it must never lower
-``ptw_link_ack`` while ``ptw_link_req`` is high.
+the bound given in the specification under Walker link across a core reset,
+including its synchronizer, so that the block's minimum core reset covers the
+whole handshake, and it must never lower ``ptw_link_ack`` while
+``ptw_link_req`` is high.
 
 ``ptw_link_req`` falls asynchronously when ``rst_n`` is asserted, so
 synchronize it in the walker before you use it. Its rise comes from a flop.
@@ -86,118 +101,205 @@ that the block still waits for. Reset the block's core with it.
 Port timing budgets
 ===================
 
-Every port except the resets is timed to its clock. The external input and
-output delays that the block assumes are listed in the specification under
-Timing budgets. They are counted from the mean clock arrival at the block's
-port registers, with a ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF
-on every output. Your logic outside the block must meet them.
+Every port except the resets and ``scan_mode`` is timed to its clock. The
+external input and output delays that the block assumes are given in the
+specification under Timing budgets, Top port budgets. Your logic outside the
+block must meet them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Ports
+     - What the budget assumes
+   * - ``trN_*``, ``ptw_*``, ``inv_*``
+     - Counted in ``func`` from the mean ``clk`` arrival at the block's port
+       registers, with a ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF
+       on every output.
+   * - ``apb_*``
+     - The same, against ``apb_pclk``.
+   * - ``scan_in``, ``scan_en``
+     - Timed in ``shift`` only, with every other port, at the shift budget.
+       In ``func``, ``scan_en`` is held low by case analysis.
+   * - ``scan_out``
+     - Not timed in ``func``, because nothing samples it there.
+   * - ``rst_n``, ``apb_presetn``, ``scan_mode``
+     - Asynchronous, with no requirement beyond the minimum reset lengths.
 
 The only paths between ``clk`` and ``apb_pclk`` are inside the block and are
-constrained there. ``rst_n``, ``apb_presetn`` and ``scan_mode`` are
-asynchronous and carry no timing requirement beyond the minimum reset
-lengths.
+constrained there. The hand-off set holds the constraints of both modes, and
+the Liberty views are written from the ``func`` constraints without the
+driving cells.
 
 Floorplan and pin edges
 =======================
 
-The block is a rectangle of 693.648 x 263.520 um, with the slices in two
-rows of four around a central spine. The outline becomes
-fixed at RTL freeze and is given by the LEF.
+The block is a rectangle with the slices in two rows of four around a
+central spine. Its outline is given in the specification under Floorplan and
+became fixed at RTL freeze. Take every pin coordinate from the block's LEF,
+which is the only source of coordinates. The table below tells you where to
+look.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 50 12 24
+   :widths: 12 40 10 14 24
 
    * - Edge
      - Ports
      - Pins
+     - Layers
      - Placement
    * - North
      - ``clk``, ``rst_n``, ``tr0_*``, ``tr1_*``
      - 274
+     - M7
      - Near the centre line
    * - South
      - ``tr2_*``, ``tr3_*``
      - 272
+     - M7
      - Near the centre line
    * - East
      - ``ptw_*``, ``inv_*``
      - 187
+     - M4, M6
      - Along the spine
    * - West
      - ``apb_*``, ``scan_*``
      - 317
+     - M4, M6
      - Along the spine
 
 Place the translation clients north and south of the block near its middle,
-and the walker and invalidation source to its east. The block uses M1 to M7
-for signals, so do not route chip signals over it.
+and the walker and invalidation source to its east.
+
+Routing over the block
+----------------------
+
+The block routes signals on M1 to M7 and its power grid on M8 and M9
+(specification, Power). Its LEF obstructs M1 to M9 over the whole outline,
+so you must not route chip signals over the block on any layer. Connect to
+the block only through its edge pins and its supply pins.
 
 Power grid hand-off
 ===================
 
-M8 and M9 carry power only. The block's grid has M7 straps over the whole die
-that land on the slices' M6 straps, and M8 and M9 straps above them, 2 um
-wide with a strap of each rail every 10 um. The grid is sized for VDD and VSS bumps each on a 50 um grid, offset from one
-another by 25 um, placed over the block and connected to its top straps. The
-block's static IR drop is signed off with each bump as the source, 1.0% in a
-slice plus 2.0% in the top, so the drop in the chip's package and bumps
-comes on top of the block's 3%. If your bump map differs from this, the IR
-drop must be run again.
+The block has two rails, ``VDD`` and ``VSS``. Its grid runs M7 straps over
+the whole die that land on the slices' M6 straps, and M8 and M9 straps above
+them, as given in the specification under Power. The LEF carries the supply
+pins with their shapes, and the M9 straps are where the bumps land.
+
+The grid is sized for ``VDD`` and ``VSS`` bumps each on the grid and offset
+given in the specification under Power, placed over the block and connected
+to its M9 straps. The block's static IR drop is signed off with each bump as
+the source, with the limit shared between the slice and the top as the
+specification gives. The drop in the chip's package and bumps comes on top
+of the block's. If your bump map differs from this, the IR drop must be run
+again.
 
 Scan hookup
 ===========
 
 All 116 scan chains enter and leave on the west edge. Chain k uses
 ``scan_in[k]`` and ``scan_out[k]``. Chains 0 to 19 belong to the top, and
-chain 20 + 12 s + k is chain k of slice s. Every chain holds at most 400
-flops of one clock domain, so a pattern shifts in at most 400 cycles. Shift
-runs both clocks at 100 MHz. The scan definition from layout lists each
-chain's clock and length.
+chain 20 + 12 s + k is chain k of slice s. No chain is longer than the limit
+in the specification under Scan, and each holds flops of one clock domain.
 
-Hold ``scan_mode`` at 1 throughout a test. The reset synchronizers then pass
-``rst_n`` and ``apb_presetn`` straight through, so the resets are under the
-tester's control. ``scan_en`` selects shift in every scan flop and opens
-every clock gate.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 17
+     - ``clk``
+     - 376 each (``runs/top_scan_chains.rst``)
+   * - 18
+     - ``clk``
+     - 375 (``runs/top_scan_chains.rst``)
+   * - 19
+     - ``apb_pclk``
+     - 56 (``runs/top_scan_chains.rst``)
+   * - 20 to 115
+     - ``clk``
+     - The slice's 12 chains in each of the eight slices
+
+Shift runs both clocks at the shift frequency of the specification under
+Clocking. Hold ``scan_mode`` at 1 throughout a test. The reset synchronizers
+then pass ``rst_n`` and ``apb_presetn`` straight through, so the resets are
+under the tester's control. ``scan_en`` selects shift in every scan flop and
+opens every clock gate.
+
+Estimates
+=========
+
+The SRAM macro has a typical-only view. These figures rest on it and are
+estimates:
+
+* every arc of the Liberty views, at every corner, whose path reads an SRAM,
+  and every timing figure of such a path,
+* the block's power and its static IR drop,
+* the current that each bump carries.
 
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed layouts of a clean
-checkout with the installed tools (``make slice-views`` and ``make
-top-views``). Each Liberty view is written in a timer session of its own,
-with only its corner's libraries loaded.
+``make handoff`` builds every view of both levels from the routed layouts
+and copies them into ``build/handoff``, with a ``MANIFEST`` that gives each
+file's size and SHA-256 sum, the commit that the set was built from and any
+uncommitted change in the tree. A clean build of both levels takes about 20
+minutes on two threads (``make handoff THREADS=2``, ``runs/handoff_read.rst``). Each Liberty view is
+written in a timer session of its own, with only its corner's libraries
+loaded.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 26 74
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - The top with the slice GDS merged in. The SRAM macros stay empty
-       cells, because the PDK gives them an abstract and no layout
-   * - LEF
-     - The abstract, with pins on their edges and the M8 and M9 power
-       straps
-   * - Liberty
-     - One timing model per corner, written from constraints without a
-       driving cell on the clock port
-   * - Netlist
-     - The routed Verilog netlists of the top and of the slice. The top's
-       instantiates the slice as a cell eight times
-   * - SPEF
-     - Parasitics of the routed top. The PDK has one extraction rule set,
-       so one file serves every corner
-   * - SDC
-     - The constraints of the ``func`` and ``shift`` modes
+   * - ``iotlb_top.gds``, ``iotlb_slice.gds``
+     - The top with the slice GDS merged in, and the slice alone. The SRAM
+       macros stay empty cells, because the PDK gives them an abstract and
+       no layout.
+   * - ``iotlb_top.lef``, ``iotlb_slice.lef``
+     - The abstracts, with the signal pins on their edges and the supply
+       pins
+   * - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - One timing model of each level per corner
+   * - ``NAME.v``
+     - The routed netlist for timing, without tap and fill cells. The top's
+       instantiates the slice as a cell eight times.
+   * - ``NAME.lvs.v``
+     - The routed netlist with tap and fill cells and the supply
+       connections, for LVS and power
+   * - ``NAME.spef``
+     - Parasitics of the routed level. The PDK has one extraction rule set,
+       so one file serves every corner.
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - The constraints of the ``func`` and ``shift`` modes of each level
+
+``make handoff-read`` reads the set as chip integration does. It checks
+each LEF against its Liberty views, then times the top's and the slice's
+netlists flat with both SPEF files, the slice's once for each copy, in each
+mode at SS and FF (``runs/handoff_read.rst``).
 
 Sign-off status
 ===============
 
-Both levels pass their whole sign-off runs, and every project check passes,
-in a clean-checkout run of the layout that these views come from
-(``runs/release_signoff.rst``). The block's static drop is 1.88% on VDD and
-1.70% on VSS (the slice's and the top's drops added) against 3% per rail.
-These drop and power figures rest on the SRAM's typical-only power view, so
+Both levels passed their whole sign-off runs, and every project check
+passed, in the clean-checkout run of commit fbe548c
+(``runs/release_signoff.rst``). Its block-wide static drop is given there.
+Those drop and power figures rest on the SRAM's typical-only power view, so
 they are estimates.
+
+Open items
+==========
+
+* The reading of the hand-off set has not yet been compared with a sign-off
+  run of the same layout, and the set has not been timed at TT
+  (``runs/handoff_read.rst``).
+* The release run's figures for the bump current at full load, the
+  insertion delay that the Liberty views carry and the slices' chain lengths
+  are not yet given here.

@@ -220,6 +220,53 @@ sweep was not the limit. The credit counts and loops above are the fix, and
 an RTL-level cycle run with them gave 3,350 lookups per 1,000 cycles, and
 3,290 with sweeps running. The testbench's own figure replaces these.
 
+Agreement with the reference model
+----------------------------------
+
+The block is accepted when the testbench's hit latency and lookup rate are
+those of the reference model for the same workload. ``make
+check-model-figures`` reads ``FIGURE hit_latency_cycles`` and ``FIGURE
+lookups_per_kcycle`` from the simulator's logs of the ``hit_latency`` and
+``workload`` runs, runs the model with the workload's seed and churn
+interval, and fails when the hit latency differs at all or the rate differs
+by more than 42 lookups per 1,000 cycles. A log that the check cannot read,
+or whose run did not pass, fails it.
+
+The hit latency is a count of registers, which the model holds one for one,
+so it must match exactly. The rate tolerance covers only what the model
+leaves out:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - Left out
+     - Effect on the rate
+     - Allowance
+   * - The bench's sequence of walker latencies. The model draws its own,
+       over the same 16 to 24 cycles.
+     - Over 20 walker sequences (``python3 model/iotlb_model.py spread``)
+       the model's rate has a standard deviation of 9.4 per 1,000 cycles.
+       The bench's figure and the model's are two independent draws, so
+       their difference has a deviation of 9.4 x 1.41 = 13.3, and three
+       deviations give 40.
+     - 40
+   * - The ends of the window. The bench closes it on its ``STATUS``
+       polling (10,044 cycles in its run), and the model after exactly
+       10,000.
+     - At most the four responses of one cycle at each end, under 1 per
+       1,000 cycles
+     - 1
+   * - Rounding down, in both
+     - Under 1 per 1,000 cycles
+     - 1
+
+Everything else that sets the rate is in the model: the port and issue
+buffers, the wait of a new PASID for its context ID, the credit
+counts and loops, the slot arbitration with the sweep and installs, and the
+landing-buffer choice. A change in one of them changes the design, so the
+tolerance does not cover it.
+
 Slot arbitration
 ----------------
 

@@ -146,7 +146,33 @@ check-ir-sum:
 	$(call run_check,check_ir_sum,$(PYTHON) scripts/check_ir_sum.py \
 	  --slice $(SLICE_SIGNOFF_OUT)/report.json --top $(TOP_SIGNOFF_OUT)/report.json)
 
-OWN_CHECKS := sim check-reset-xstate check-reset-xstate-netlist check-vt-share check-utilization check-channels \
+# Hit latency and lookup rate of the bench's own runs against the reference model
+MODEL_LATENCY_LOG ?= $(POPPY_DIR)/runs/test=hit_latency_seed=1.log
+MODEL_WORKLOAD_LOG ?= $(POPPY_DIR)/runs/test=workload_seed=1.log
+MODEL_FIGURE_CASES := tests/cases/model_figures
+
+.PHONY: check-model-figures check-model-figures-fails
+check-model-figures:
+	$(call run_check,check_model_figures,$(PYTHON) scripts/check_model_figures.py \
+	  --latency-log "$(MODEL_LATENCY_LOG)" --workload-log "$(MODEL_WORKLOAD_LOG)")
+
+# The check must fail on a hit one cycle slower, on a rate one lookup per 1000 cycles beyond its
+# tolerance, and on a log without the rate.
+check-model-figures-fails:
+	@mkdir -p $(CHECKS_DIR)/faults
+	@for case in "hit_latency_slow.txt workload_slow.txt" "hit_latency_slow.txt workload_no_rate.txt"; do \
+	  set -- $$case; log=$(CHECKS_DIR)/faults/model_figures.$${2%.txt}.log; \
+	  if $(PYTHON) scripts/check_model_figures.py --latency-log $(MODEL_FIGURE_CASES)/$$1 \
+	      --workload-log $(MODEL_FIGURE_CASES)/$$2 > $$log 2>&1; then \
+	    echo "check-model-figures-fails: FAIL $$2 passed"; exit 1; fi; \
+	  grep "FAIL" $$log; \
+	done
+	@for message in "hit latency 8 cycles differs" "by -43 per 1000 cycles, more than" "no FIGURE lookups_per_kcycle"; do \
+	  cat $(CHECKS_DIR)/faults/model_figures.*.log | grep -q -- "$$message" \
+	    || { echo "check-model-figures-fails: FAIL no failure for '$$message'"; exit 1; }; \
+	done; echo "check-model-figures-fails: every damaged log failed"
+
+OWN_CHECKS := sim check-model-figures check-reset-xstate check-reset-xstate-netlist check-vt-share check-utilization check-channels \
   check-flat-timing check-clock-tree check-idle-power check-scan-shift check-ir-sum \
   check-top-floorplan check-top-floorplan-routed check-top-floorplan-fails
 

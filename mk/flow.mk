@@ -116,17 +116,24 @@ $(SLICE_DIR)/views/$(SLICE).lef $(SLICE_DIR)/views/$(SLICE)_SS.lib: KIT_LIBS := 
 $(SLICE_DIR)/views/$(SLICE)_FF.lib: KIT_LIBS := $(KIT_LIBS_FF)
 $(SLICE_DIR)/views/$(SLICE)_TT.lib: KIT_LIBS := $(KIT_LIBS_TT)
 
-# routed netlist and functional constraints
-$(SLICE_DIR)/views/$(SLICE).v: $(SLICE_DIR)/7_eco.odb
-	@mkdir -p $(@D)
-	@cp $(SLICE_DIR)/7_eco.v $@
+# Netlists, parasitics and constraints of the routed slice for the hand-off. The timing netlist
+# leaves out taps and fill, and the LVS netlist keeps them with the supply pins.
+SLICE_HANDOFF_VIEWS := $(addprefix $(SLICE_DIR)/views/$(SLICE),.v .lvs.v .spef .func.sdc .shift.sdc)
+$(SLICE_HANDOFF_VIEWS): $(SLICE_DIR)/7_eco.odb $(SLICE_FLOW)/views.tcl
+$(SLICE_HANDOFF_VIEWS): STAGE_SCRIPT := $(SLICE_FLOW)/views.tcl
+$(SLICE_HANDOFF_VIEWS): STAGE_INPUT := $(SLICE_DIR)/7_eco.odb
+$(SLICE_HANDOFF_VIEWS): KIT_LIBS := $(KIT_LIBS_SS)
+$(SLICE_HANDOFF_VIEWS): SDC := $(SLICE_SDC)
+$(SLICE_HANDOFF_VIEWS): export KIT_LIBS_FAST :=
+$(SLICE_DIR)/views/$(SLICE).shift.sdc: constraints/$(SLICE).shift.sdc
+$(SLICE_DIR)/views/$(SLICE).shift.sdc: SDC := constraints/$(SLICE).shift.sdc
+$(SLICE_DIR)/views/$(SLICE).func.sdc: $(SLICE_SDC)
 
-$(SLICE_DIR)/views/$(SLICE).sdc: $(SLICE_SDC)
-	@mkdir -p $(@D)
-	@cp $< $@
+$(SLICE_HANDOFF_VIEWS):
+	$(layout_session)
 
 .PHONY: slice-views
-slice-views: $(SLICE_VIEWS) $(SLICE_DIR)/views/$(SLICE).gds $(SLICE_DIR)/views/$(SLICE).v $(SLICE_DIR)/views/$(SLICE).sdc
+slice-views: $(SLICE_VIEWS) $(SLICE_DIR)/views/$(SLICE).gds $(SLICE_HANDOFF_VIEWS)
 
 # GDS of the routed slice. The SRAM has no layout, so it stays an empty cell that the checks
 # take as a black box.

@@ -61,7 +61,7 @@ $(TOP_DIR)/7_eco.odb: private export SHIFT_SDC := constraints/$(TOP).shift.sdc
 TOP_VIEW_DIR := $(TOP_DIR)/views
 TOP_VIEW_SDC := $(TOP_VIEW_DIR)/$(TOP).views.sdc
 TOP_VIEWS := $(TOP_VIEW_DIR)/$(TOP).lef $(foreach corner,SS FF TT,$(TOP_VIEW_DIR)/$(TOP)_$(corner).lib) \
-  $(TOP_VIEW_DIR)/$(TOP).v $(TOP_VIEW_DIR)/$(TOP).spef $(TOP_VIEW_DIR)/$(TOP).sdc
+  $(addprefix $(TOP_VIEW_DIR)/$(TOP),.v .lvs.v .spef .func.sdc .shift.sdc)
 $(TOP_VIEW_SDC): $(TOP_SDC)
 	@mkdir -p $(@D)
 	@grep -v -E -e set_driving_cell -e '^set_timing_derate -(early|late) [0-9.]+ -(cell|net)_delay$$' $< > $@
@@ -76,11 +76,13 @@ $(TOP_VIEWS): export KIT_LIBS_FAST :=
 $(TOP_VIEW_DIR)/$(TOP)_FF.lib: KIT_LIBS := $(TOP_LIBS_FF)
 $(TOP_VIEW_DIR)/$(TOP)_TT.lib: KIT_LIBS := $(TOP_LIBS_TT)
 
-# the constraints handed off are the functional ones in full, with the tree's port budgets
-$(TOP_VIEW_DIR)/$(TOP).sdc: $(TOP_SDC)
-$(TOP_VIEW_DIR)/$(TOP).sdc: SDC := $(TOP_SDC)
+# the constraints handed off are each mode's own in full, with the tree's port budgets
+$(TOP_VIEW_DIR)/$(TOP).func.sdc: $(TOP_SDC)
+$(TOP_VIEW_DIR)/$(TOP).func.sdc: SDC := $(TOP_SDC)
+$(TOP_VIEW_DIR)/$(TOP).shift.sdc: constraints/$(TOP).shift.sdc
+$(TOP_VIEW_DIR)/$(TOP).shift.sdc: SDC := constraints/$(TOP).shift.sdc
 
-$(TOP_VIEW_DIR)/$(TOP).v $(TOP_VIEW_DIR)/$(TOP).spef $(TOP_VIEW_DIR)/$(TOP).sdc:
+$(addprefix $(TOP_VIEW_DIR)/$(TOP),.v .lvs.v .spef .func.sdc .shift.sdc):
 	$(layout_session)
 
 # GDS of the routed top with the slice's GDS inside; the SRAM stays an empty cell

@@ -22,8 +22,9 @@ VECTOR_PAGES = [
 ]
 
 
-USAGE = """usage: python3 model/iotlb_model.py predict|selftest|vectors
+USAGE = """usage: python3 model/iotlb_model.py predict|spread|selftest|vectors
   predict    hit latency and lookup rate of the testbench's workloads
+  spread     lookup rate of the workload over 20 walker latency sequences
   selftest   the page tables against the reference vectors
   vectors    the reference vectors, as tests/cases/page_table_vectors.txt holds them"""
 
@@ -77,10 +78,25 @@ def predict():
     return True
 
 
+def spread(count=20):
+    rates = []
+    for walker_seed in range(1, count + 1):
+        rate, _ = pipeline.workload_rate(walker_seed=walker_seed)
+        rates.append(rate)
+        print("walker seed %2d lookups_per_kcycle %d" % (walker_seed, rate))
+    mean = sum(rates) / count
+    deviation = (sum((rate - mean) ** 2 for rate in rates) / (count - 1)) ** 0.5
+    print("lookups_per_kcycle mean %.1f, standard deviation %.1f, range %d to %d" % (
+        mean, deviation, min(rates), max(rates)))
+    return True
+
+
 def main(argv):
     command = argv[1] if len(argv) > 1 else "predict"
     if command == "predict":
         return 0 if predict() else 1
+    if command == "spread":
+        return 0 if spread() else 1
     if command == "selftest":
         return 0 if selftest() else 1
     if command == "vectors":

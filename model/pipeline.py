@@ -249,15 +249,16 @@ def hit_latency(**settings):
     raise RuntimeError("no response")
 
 
-def workload_rate(seed=1, warm=400, window=10000, churn_interval=128, **settings):
+def workload_rate(seed=1, warm=400, window=10000, churn_interval=128, walker_seed=None, **settings):
     """Lookups per 1,000 cycles for the testbench's saturated workload.
 
     Each port draws its requests from the bench's own generator stream, so
     the slice sequence is the bench's. A new PASID arrives every
     `churn_interval` cycles with one lookup on each port, which misses.
+    The walker's latencies are drawn from `walker_seed`, by default the seed.
     """
     streams = Streams(seed)
-    pipe = Pipeline(seed=seed, **settings)
+    pipe = Pipeline(seed=seed if walker_seed is None else walker_seed, **settings)
     churn = [deque() for _ in range(PORTS)]
     count = 0
     start = warm

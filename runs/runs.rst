@@ -32,4 +32,5 @@ top_first_signoff             top      sign-off, part    +34.7        0         
 release_signoff               slice    sign-off          +110.8       0           +7.8        0           0      2,784
 top_grid_drop (upper straps)  top      sign-off          +19.4        0           +12.5       0           0      7,946
 release_signoff               top      sign-off          +26.8        0           +12.5       0           0      7,410
+handoff_read                  top      hand-off, flat    +54.3        0           +5.4        n/a         n/a    not read
 ============================  =======  ================  ===========  ==========  ==========  ==========  =====  ===========

@@ -29,7 +29,7 @@ run_check() {
 top_jobs="${CI_TOP_JOBS:-6}"
 slice_jobs="${CI_SLICE_JOBS:-4}"
 bench_jobs="${CI_BENCH_JOBS:-2}"
-checks=(top-bench top-mutants slice-bench slice-mutants model-selftest bench-watch slice-flow slice-equivalence
+checks=(top-bench top-mutants slice-bench slice-mutants model-selftest bench-watch model-figures model-figures-faults slice-flow slice-equivalence
   slice-floorplan slice-floorplan-faults setup-faults slice-early top-early top-floorplan top-floorplan-faults)
 
 # lanes 1 and 2: the top's mutants, and beside them its sources, bench and coverage
@@ -43,7 +43,8 @@ checks=(top-bench top-mutants slice-bench slice-mutants model-selftest bench-wat
 ) &
 
 # lanes 3 and 4: the slice's mutants, and beside them its sources, bench, coverage and reference
-# model, and the bench in the project's simulator with the slice watch bound
+# model, the bench in the project's simulator with the slice watch bound, and its figures against
+# the model
 (
   run_check slice-mutants signoff run signoff/iotlb_slice.toml -j "${slice_jobs}" \
     --only mutants --out build/ci/slice-mutants
@@ -53,6 +54,8 @@ checks=(top-bench top-mutants slice-bench slice-mutants model-selftest bench-wat
     --only lock,design,bench,coverage --out build/ci/slice-bench
   run_check model-selftest make model-selftest
   run_check bench-watch make sim
+  run_check model-figures make check-model-figures
+  run_check model-figures-faults make check-model-figures-fails
 ) &
 
 # lane 5: the slice through global placement and its proof, every level's constraints, then the

@@ -1,4 +1,4 @@
-# Hand-off views for the top level
+# Hand-off views of the routed slice
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
@@ -6,15 +6,29 @@ source $flow_dir/../kit.tcl
 set ::clock_tree_built 1
 read_stage $::env(STAGE_INPUT)
 set_propagated_clock [all_clocks]
-extract_for_timing [file rootname [file tail $::env(STAGE_OUTPUT)]]
+set output $::env(STAGE_OUTPUT)
 
 # One corner is loaded in each session, so every model takes its own corner's clock-to-output.
-set output $::env(STAGE_OUTPUT)
-switch -- [file extension $output] {
-  .lib {
+switch -glob -- [file tail $output] {
+  *.lib {
+    extract_for_timing [file rootname [file tail $output]]
     write_timing_model -library_name [file rootname [file tail $output]] -cell_name $design $output
   }
-  .lef {
+  *.lef {
     write_abstract_lef -bloat_occupied_layers $output
   }
+  *.lvs.v {
+    write_verilog -include_pwr_gnd $output
+  }
+  *.v {
+    write_verilog -remove_cells [concat $fill_cells $tap_master] $output
+  }
+  *.spef {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $output
+  }
+  *.sdc {
+    write_sdc -digits 3 $output
+  }
 }
+puts "views: $output written"

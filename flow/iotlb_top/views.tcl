@@ -9,22 +9,25 @@ set_propagated_clock [all_clocks]
 set output $::env(STAGE_OUTPUT)
 
 # One corner is loaded in each session, so every model takes its own corner's clock-to-output.
-switch -- [file extension $output] {
-  .lib {
+switch -glob -- [file tail $output] {
+  *.lib {
     extract_for_timing [file rootname [file tail $output]]
     write_timing_model -library_name [file rootname [file tail $output]] -cell_name $design $output
   }
-  .lef {
+  *.lef {
     write_abstract_lef -bloat_occupied_layers $output
   }
-  .v {
-    write_verilog -remove_cells $fill_cells $output
+  *.lvs.v {
+    write_verilog -include_pwr_gnd $output
   }
-  .spef {
+  *.v {
+    write_verilog -remove_cells [concat $fill_cells $tap_master] $output
+  }
+  *.spef {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $output
   }
-  .sdc {
+  *.sdc {
     write_sdc -digits 3 $output
   }
 }

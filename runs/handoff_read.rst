@@ -1,0 +1,74 @@
+Hand-off set read as chip integration
+=====================================
+
+``make slice-views top-views THREADS=2`` rebuilt both levels of commit 16953ed from an empty build
+folder in about 19 minutes. The hand-off rules of this change (timing and LVS netlists, both SPEF
+files and the SDC of both modes at each level) then ran with ``make handoff THREADS=2``, which
+remade the views whose script had changed and wrote ``build/handoff`` with its ``MANIFEST`` in
+2.5 minutes. No stage database was rebuilt, because the slice's Liberty views came out the same to
+the byte. ``make handoff-read`` then read the set in one OpenROAD session and four timer sessions,
+two at a time, in about 7 minutes.
+
+Abstracts
+---------
+
+Each LEF was read with the technology LEF alone, and its signal pins compared with those of its
+Liberty view at every corner. Both levels agree::
+
+  handoff_read: iotlb_slice.lef 165.888 x 103.680 um, 366 signal pins, supplies VDD VSS
+  handoff_read: iotlb_slice_SS.lib has the same 366 pins
+  handoff_read: iotlb_top.lef 693.648 x 263.520 um, 1050 signal pins, supplies VDD VSS
+  handoff_read: iotlb_top_SS.lib has the same 1050 pins
+
+The TT and FF views give the same lines. In each timer session the ports of ``iotlb_top.v`` also
+matched the pins of that corner's top Liberty view (1,050 each).
+
+Flat timing
+-----------
+
+Each timer session linked ``iotlb_top.v`` and ``iotlb_slice.v`` with the kit's libraries of its
+corner, read ``iotlb_top.spef`` and then ``iotlb_slice.spef`` with ``-path`` for each of the eight
+slice copies (179,193 instances), and read the mode's SDC from the set. In ``shift`` the case on
+``scan_en`` moves to the scan flops' own enables, as in the project's flat timing check, so that
+the clock gates pass the clock.
+
+The change stage's own figures of the same layout time the top with the slice as its Liberty view
+and the top's extraction, and are given beside the reading for comparison.
+
+=============  ===============  ===============  ===============  ===============
+Mode, corner   Setup, read      Setup, 7_eco     Hold, read       Hold, 7_eco
+=============  ===============  ===============  ===============  ===============
+func SS        +54.3 ps         +54.4 ps         +9.1 ps          +9.1 ps
+func FF        +274.7 ps        +273.8 ps        +5.4 ps          +5.1 ps
+shift SS       +255.5 ps        +244.3 ps        +9.1 ps          +9.1 ps
+shift FF       +655.9 ps        +650.1 ps        +5.4 ps          +5.1 ps
+=============  ===============  ===============  ===============  ===============
+
+No session found a negative slack or TNS. The worst setup path at SS runs from the request
+crossbar's slice register to the root clock gate of slice 5, the path that the specification
+names as the one to watch at the slice's ports::
+
+  Startpoint: u_req_xbar.g_entry[0].slice_q[1]$_DFFE_PP_
+  Endpoint: g_slice[5].u_slice/u_root_gate.u_icg
+           54.3   slack (MET)
+
+The worst hold path at FF enters at ``tr0_req_data[1]`` and ends at its port input register, with
++5.4 ps. Hold at FF counts the fast corner's libraries against the one extraction, which the PDK
+gives for every corner.
+
+Every session reported 1,657 drivers without parasitics. A listing with
+``report_parasitic_annotation -report_unannotated`` showed that each of them drives a net without
+a load, which has no wire to extract: 1,568 are SRAM read outputs that the RTL leaves unused (29 of
+each tag macro and 20 of each data macro, whose upper bits are zero) and 89 are unused ``CON``
+outputs of adder cells (``FAx1``). No driver with a load lacks parasitics.
+
+Not compared
+------------
+
+The sign-off report in the main build folder (``build/signoff/iotlb_top/report.json``) belongs to
+an older layout of the top, the one of ``top_first_signoff`` (58,724 placed cells, setup +3.1 ps,
+hold -69.7 ps in ``shift`` at SS), while this layout holds 38,641 cells besides taps and fill. Its
+figures were therefore not compared with this reading. No sign-off run of this layout existed when
+the set was read, so the comparison with sign-off stays open. The TT corner was not timed, and
+the SRAM's arcs in every session come from its typical-only view, so every path that reads a
+macro is an estimate.
