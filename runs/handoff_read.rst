@@ -62,13 +62,19 @@ a load, which has no wire to extract: 1,568 are SRAM read outputs that the RTL l
 each tag macro and 20 of each data macro, whose upper bits are zero) and 89 are unused ``CON``
 outputs of adder cells (``FAx1``). No driver with a load lacks parasitics.
 
+Against sign-off
+----------------
+
+The sign-off run of commit 16953ed (``runs/release_signoff.rst``) was made later, on the same
+layout: the change stage of both builds read the same figures (SS setup +54.4 ps, FF hold +2.7 ps
+before and +5.1 ps after its repair). Sign-off read the top at +56.1 ps setup (func SS) and
++5.9 ps hold (FF, both modes), against +54.3 ps and +5.4 ps in this reading. The reading is
+flat, with each slice copy on its own extraction, where sign-off timed the slices by their
+Liberty view, so it stands 1.8 ps and 0.5 ps below. Shift-mode setup at SS reads +255.5 ps here
+and +259.5 ps in sign-off.
+
 Not compared
 ------------
 
-The sign-off report in the main build folder (``build/signoff/iotlb_top/report.json``) belongs to
-an older layout of the top, the one of ``top_first_signoff`` (58,724 placed cells, setup +3.1 ps,
-hold -69.7 ps in ``shift`` at SS), while this layout holds 38,641 cells besides taps and fill. Its
-figures were therefore not compared with this reading. No sign-off run of this layout existed when
-the set was read, so the comparison with sign-off stays open. The TT corner was not timed, and
-the SRAM's arcs in every session come from its typical-only view, so every path that reads a
-macro is an estimate.
+The TT corner was not timed, and the SRAM's arcs in every session come from its typical-only
+view, so every path that reads a macro is an estimate.

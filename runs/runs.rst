@@ -29,8 +29,14 @@ top_global_route              top      global route      +21.3        0         
 top_clock_tree                top      detailed route    +1.2         0           +12.2       1           0      7,868
 top_first_signoff             top      sign-off          +3.1         0           -69.7       1           0      7,777
 top_first_signoff             top      sign-off, part    +34.7        0           +10.0       1           n/a    7,431
-release_signoff               slice    sign-off          +110.8       0           +7.8        0           0      2,784
+release_signoff (fbe548c)     slice    sign-off          +110.8       0           +7.8        0           0      2,784
 top_grid_drop (upper straps)  top      sign-off          +19.4        0           +12.5       0           0      7,946
-release_signoff               top      sign-off          +26.8        0           +12.5       0           0      7,410
+release_signoff (fbe548c)     top      sign-off          +26.8        0           +12.5       0           0      7,410
 handoff_read                  top      hand-off, flat    +54.3        0           +5.4        n/a         n/a    not read
+eco_stage (6e61aa4)           top      change stage      +15.8        0           +10.5       0           0      n/a
+eco_stage (16953ed)           top      change stage      +54.4        0           +5.1        0           0      n/a
+top_cell_classes (quiet)      top      detailed route    +32.8        0           +12.3       1           0      6,321
+top_cell_classes (lean)       top      detailed route    +27.7        0           +6.8        0           0      6,013
+release_signoff (16953ed)     slice    sign-off          +109.1       0           +5.2        0           0      2,762
+release_signoff (16953ed)     top      sign-off          +56.1        0           +5.9        0           0      6,440
 ============================  =======  ================  ===========  ==========  ==========  ==========  =====  ===========
