@@ -289,7 +289,7 @@ Sign-off status
 ===============
 
 Both levels passed their whole sign-off runs, and every project check
-passed, in the clean-checkout run of commit fbe548c
+passed, in the clean-checkout run of commit 16953ed
 (``runs/release_signoff.rst``). Its block-wide static drop is given there.
 Those drop and power figures rest on the SRAM's typical-only power view, so
 they are estimates.
@@ -297,9 +297,7 @@ they are estimates.
 Open items
 ==========
 
-* The reading of the hand-off set has not yet been compared with a sign-off
-  run of the same layout, and the set has not been timed at TT
-  (``runs/handoff_read.rst``).
+* The hand-off set has not been timed at TT (``runs/handoff_read.rst``).
 * The release run's figures for the bump current at full load, the
   insertion delay that the Liberty views carry and the slices' chain lengths
   are not yet given here.
