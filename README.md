@@ -22,7 +22,8 @@ is listed under Status.
 
 Figures come from `make signoff` in a clean checkout of commit 16953ed
 (`runs/release_signoff.rst`), on the RTL frozen at commit bf4f327. Later
-commits change only documents and records.
+commits add the hand-off target, its reading and the model-figure check,
+and change documents and records; none changes the layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
