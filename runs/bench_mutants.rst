@@ -365,6 +365,57 @@ bf4f327 (``runs/reset_xstate_assertion.rst``). With the watch bound in, ``make s
 twelve runs with exit status 0 in 40 s on two threads, and ``make sim-verilator`` passes all
 twelve in 53 s of runs after a build of about 16 minutes.
 
+Fourth round
+------------
+
+``installs_behind_range`` aimed its outside pages at one compare group each but reached two. Each
+outside page had one bit of the VPN inverted (VPN[14], [22], [31] or [33]), and ``vpn_at`` keeps a
+page in its slice by rewriting VPN[10:8]. For three of the four bits that rewrite moved VPN[9] or
+VPN[10] as well, so the page differed in group 1 too, and a compare stuck in one group alone still
+found it outside. Sign-off's slice mutant 1 is such a fault: in the mutated netlist of the slice
+draw (``mutated.v`` in the mutant check's folder) the mutant's select is ORed into the compare of
+VPN[17:9], group 1, of miss entry 4, whose outside page differed in groups 1 and 3.
+
+A copy of the RTL that printed the fills, installs and marks of slice 0, kept outside the
+repository, showed why so few entries were tested. A range waits for the walks in flight, so it
+starts in the slices only once the last fills are in, and by then all but the last three entries
+have installed. Only those three are still open when the range marks, so only their own compare
+decides whether they install. In the trial the range marked at 31,110 ns, after entry 5 had
+installed and before entry 6.
+
+Changes to ``tb/iotlb_tb_tests.svh``:
+
+* The outside bits are VPN[14], VPN[23] and VPN[32], one in each of groups 1, 2 and 3. Each moves
+  the slice fold by VPN[8] alone, which a 2 MB range ignores, so an outside page differs from the
+  range in the aimed group only.
+* An outside entry takes group 1 + (entry + position) mod 3, where position counts back from the
+  entry filled last.
+* A second scenario runs for ``late`` 0 to 7 on each pair of slices, with the last three entries
+  filled all holding pages just outside the range. Over the eight runs every entry of every slice
+  is among the last three once in each group. The first scenario is unchanged apart from the
+  outside page's bit.
+
+A hand-made copy of the RTL with group 1 of entry 4 in slice 0 stuck at 1, as in slice mutant 1,
+failed the array run in the simulator::
+
+  ERROR ... cycle 29422 [array] slice 0 entry 4 (set 2, outside the range in group 1) filled as a
+  range pass starts: status 01, expected 00
+
+The clean RTL passes all twelve runs in the simulator with the watch bound (``make sim``). The
+array run grew from 36,407 to 48,378 cycles.
+
+Sign-off's slice checks (``signoff run signoff/iotlb_slice.toml --only design,bench,mutants -j 4
+--out build/signoff/tb_mutants_slice4``) passed, and slice mutant 1 is now caught by
+``test=array,seed=11``::
+
+  PASS  bench        15 of 15 items passed, 502 s
+  PASS  mutants      2 of 2 items passed, 884 s
+
+The slice's draw over all modules went from 26 to 27 of 30 (90%), and the control draw stayed at
+17 of 20 (85%). The twelve runs took 32.7 s of Verilator wall time together in that check,
+against 30.1 s in the release run of 16953ed, while the machine also ran two timing checks; the
+array run took 14.1 s against 10.1 s.
+
 Remaining survivors
 -------------------
 
@@ -384,13 +435,6 @@ Remaining survivors
        invalidate, so every range that reaches the sweep has size 1 to 3 and ignores those
        nine bits. The mutant changes no port while ``scan_en`` is low, and no test can catch
        it. Sign-off's proof for it ended without a result, so the draw keeps it as a survivor.
-   * - slice 1
-     - The compare of one nine-bit group of miss entry 4 is stuck at 1, so a range of the same
-       context ID can mark the entry although its page lies outside. The specification lets a
-       range mark only the entries whose page it covers, and the outside page of
-       ``installs_behind_range`` tests this. The draw does not say which group is stuck. The
-       test's page outside the range for entry 4 differs in groups 1 and 3, so a fault in one
-       group alone still passes, and a fault in group 0 changes nothing.
    * - top 18
      - One term of slice 0's root clock-gate enable is stuck at 1. It only keeps the clock
        running. The slice watch catches it in the simulator runs, which sign-off's mutant
@@ -435,8 +479,7 @@ alone. In sign-off's Verilator the watch was seen to pass on the clean RTL but n
 64-cycle gate bound is a rule added for this check, and the runs came within 23 cycles of quiet
 ports. Lookup hits are followed by few checked stops (39), because most idle stretches follow a
 walk as well. The branch of the APB monitor that reports a second acceptance was not seen to
-fail. In ``installs_behind_range`` the entries filled third from last were still queued in only
-some slices (entry 4 in six of eight in the trial), and the outside pages of three of the four
-scenarios differ in group 1 as well as in the group aimed at, so one stuck group of 2 or 3 alone
-is not caught there. Choosing the inverted bit so that ``vpn_at`` rewrites only VPN[8] would
-fix that.
+fail. In ``installs_behind_range`` only the last three entries filled are still open when the
+range marks, in the trial runs, and the fourth round's scenario rests on that: if a slice
+installed faster, fewer entries would be tested, and the bench would not notice. Group 0 of the
+range compare is never tested, because no range that reaches a slice compares it.
