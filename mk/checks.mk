@@ -247,7 +247,7 @@ worst-paths:
 	    iotlb_slice.FF) libs="$(call worst_libs,iotlb_slice,FF)";; iotlb_top.SS) libs="$(call worst_libs,iotlb_top,SS)";; \
 	    iotlb_top.TT) libs="$(call worst_libs,iotlb_top,TT)";; iotlb_top.FF) libs="$(call worst_libs,iotlb_top,FF)";; \
 	  esac; \
-	  REPORT_ODB=$$out/layout/final.odb REPORT_LIBS="$$libs" REPORT_SPEF=$$out/parasitics/$$corner.spef \
+	  REPORT_ODB=$$out/layout/final.odb REPORT_LIBS="$$libs" REPORT_SPEF=$$out/parasitics/$$corner.spef REPORT_MODE=$$mode \
 	    REPORT_SDC=constraints/$$level.$$mode.sdc REPORT_OUT=$(WORST_DIR)/$$level.$$mode.$$corner.rpt \
 	    $(OPENROAD) -threads 1 scripts/report_worst_paths.tcl > $(WORST_DIR)/$$level.$$mode.$$corner.log 2>&1 \
 	    || { tail -5 $(WORST_DIR)/$$level.$$mode.$$corner.log; exit 1; }; \

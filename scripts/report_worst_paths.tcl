@@ -18,6 +18,23 @@ set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 
+# The timer passes no rising edge through a clock gate whose test enable is held at 1, so in shift
+# mode every gated register would go untimed. The constant moves from the scan_en port to the scan
+# flops' own enables, which leaves the clock gates' test enables free, as in the flat checks.
+if {[info exists ::env(REPORT_MODE)] && $::env(REPORT_MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set enables {}
+  foreach flop [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+    lappend enables [get_full_name $flop]/SE
+  }
+  if {![llength $enables]} {
+    puts "$tag: FAIL no scan flops found for shift mode"
+    exit 1
+  }
+  set_case_analysis 1 [get_pins $enables]
+  puts "$tag: scan_en held at the [llength $enables] scan flops, free at the clock gates"
+}
+
 # ten ends of each kind, the worst path to each
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -format summary \
   -digits 1 > $::env(REPORT_OUT)
