@@ -29,7 +29,7 @@ run_check() {
 top_jobs="${CI_TOP_JOBS:-6}"
 slice_jobs="${CI_SLICE_JOBS:-4}"
 bench_jobs="${CI_BENCH_JOBS:-2}"
-checks=(top-bench top-mutants slice-bench slice-mutants model-selftest bench-watch model-figures model-figures-faults slice-flow slice-equivalence
+checks=(top-bench top-mutants slice-bench slice-mutants model-selftest bench-watch model-figures model-figures-faults handoff-figures-faults slice-flow slice-equivalence
   slice-floorplan slice-floorplan-faults setup-faults slice-early top-early top-floorplan top-floorplan-faults)
 
 # lanes 1 and 2: the top's mutants, and beside them its sources, bench and coverage
@@ -43,8 +43,8 @@ checks=(top-bench top-mutants slice-bench slice-mutants model-selftest bench-wat
 ) &
 
 # lanes 3 and 4: the slice's mutants, and beside them its sources, bench, coverage and reference
-# model, the bench in the project's simulator with the slice watch bound, and its figures against
-# the model
+# model, the bench in the project's simulator with the slice watch bound, its figures against the
+# model, and the hand-off figures script on its damaged sets
 (
   run_check slice-mutants signoff run signoff/iotlb_slice.toml -j "${slice_jobs}" \
     --only mutants --out build/ci/slice-mutants
@@ -56,6 +56,7 @@ checks=(top-bench top-mutants slice-bench slice-mutants model-selftest bench-wat
   run_check bench-watch make sim
   run_check model-figures make check-model-figures
   run_check model-figures-faults make check-model-figures-fails
+  run_check handoff-figures-faults make handoff-figures-fails
 ) &
 
 # lane 5: the slice through global placement and its proof, every level's constraints, then the

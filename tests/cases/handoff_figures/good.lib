@@ -1,0 +1,33 @@
+/* A small timing model for the hand-off figures' own test */
+library (iotlb_top_SS) {
+  time_unit : "1ps";
+  cell (iotlb_top) {
+    pin (clk) {
+      direction : input;
+      clock : true;
+      timing () {
+        timing_sense : positive_unate;
+        timing_type : min_clock_tree_path;
+        cell_rise (template_1) {
+          values ("300.0,310.0");
+        }
+        cell_fall (template_1) {
+          values ("305.0,315.0");
+        }
+      }
+      timing () {
+        timing_sense : positive_unate;
+        timing_type : max_clock_tree_path;
+        cell_rise (template_1) {
+          values ("400.0,410.0");
+        }
+        cell_fall (template_1) {
+          values ("405.0,415.0");
+        }
+      }
+    }
+    pin (tr0_rsp_valid) {
+      direction : output;
+    }
+  }
+}
