@@ -3,16 +3,25 @@
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
 
+# Port budgets count from the register that the mean clock arrival picks when the constraints are
+# read, so they are read again once the extracted wires are in: read before, they took a register
+# of an earlier arrival, and this stage read the slice's worst hold 3 ps better than sign-off.
+proc read_mode_constraints {} {
+  set_mode func
+  read_constraints $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set_mode shift
+  read_constraints $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
 # Read the routed layout with both modes, each timed at the slow and the fast corner.
 set ::clock_tree_built 1
 read_db $::env(STAGE_INPUT)
 read_kit_libraries
-set_mode func
-read_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
+read_mode_constraints
 set_mode shift
-read_constraints $::env(SHIFT_SDC)
-set_propagated_clock [all_clocks]
 define_scene shift_slow -mode shift -liberty $::env(KIT_LIBS)
 define_scene shift_fast -mode shift -liberty $::env(KIT_LIBS_FAST)
 set_mode func
@@ -96,6 +105,7 @@ proc layout_figures {} {
 
 # time before
 extract_for_timing 7_eco.before
+read_mode_constraints
 set before [eco_figures]
 set ::layout_before [layout_figures]
 set needs [eco_needs $before]
@@ -173,6 +183,7 @@ if {![llength $needs]} {
 
   # time after
   extract_for_timing 7_eco
+  read_mode_constraints
   set after [eco_figures]
   set ::layout_after [layout_figures]
 }

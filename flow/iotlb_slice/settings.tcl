@@ -50,6 +50,7 @@ set top_routing_layer M6
 set routing_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
-# change on the routed layout, margins over what sign-off reads
+# Change on the routed layout, margins over what sign-off reads. A slice's hold reads up to 6 ps
+# worse in the flat timing of the whole block than alone, so hold keeps 10 ps in hand.
 set eco_setup_margin 10
-set eco_hold_margin 5
+set eco_hold_margin 10

@@ -60,6 +60,8 @@ set routing_adjustment 0.05
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # Change on the routed layout. Setup keeps 25 ps in hand, because sign-off read the port paths into
-# the response credits 25 ps worse than the router's own extraction.
+# the response credits 25 ps worse than the router's own extraction. Hold keeps 10 ps in hand:
+# at 16953ed the flat timing of the whole block read the top's input-port ends at +0.9 ps, 5 ps
+# under sign-off's figure for the top.
 set eco_setup_margin 25
-set eco_hold_margin 5
+set eco_hold_margin 10
