@@ -235,13 +235,14 @@ own-checks-faults:
 # A report for the sign-off record, not a check.
 WORST_DIR := $(CHECKS_DIR)/worst_paths
 WORST_LEVELS ?= iotlb_slice iotlb_top
+WORST_SIGNOFF ?= $(BUILD)/signoff
 worst_libs = $(if $(filter iotlb_top,$(1)),$(TOP_LIBS_$(2)),$(KIT_LIBS_$(2)))
 
 .PHONY: worst-paths
 worst-paths:
 	@mkdir -p $(WORST_DIR)
 	@for level in $(WORST_LEVELS); do for mode in func shift; do for corner in SS TT FF; do \
-	  out=$(BUILD)/signoff/$$level; \
+	  out=$(WORST_SIGNOFF)/$$level; \
 	  case $$level.$$corner in \
 	    iotlb_slice.SS) libs="$(call worst_libs,iotlb_slice,SS)";; iotlb_slice.TT) libs="$(call worst_libs,iotlb_slice,TT)";; \
 	    iotlb_slice.FF) libs="$(call worst_libs,iotlb_slice,FF)";; iotlb_top.SS) libs="$(call worst_libs,iotlb_top,SS)";; \
