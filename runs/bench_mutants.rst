@@ -416,6 +416,11 @@ The slice's draw over all modules went from 26 to 27 of 30 (90%), and the contro
 against 30.1 s in the release run of 16953ed, while the machine also ran two timing checks; the
 array run took 14.1 s against 10.1 s.
 
+The top's checks (``--only design,bench,mutants -j 4``, ``build/signoff/tb_mutants_top4``) passed
+too, with the bench check in 313 s and the mutant check in 1,411 s against 1,078 s in the third
+round, on a machine that was also running two timing checks. The top's draws are unchanged at 26
+of 30 and 19 of 20, with the same survivors: top 2, 12, 18 and 27, and top 105 in control logic.
+
 Remaining survivors
 -------------------
 
