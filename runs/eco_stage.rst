@@ -7,7 +7,8 @@ It reads the routed database with the functional and the shift constraints as tw
 at SS and FF, extracts the wires and passes them to the timer by ``write_spef`` and ``read_spef``.
 It then compares every scene with the margins that sign-off needs: setup at least
 ``eco_setup_margin`` (10 ps on the slice, 25 ps on the top, where sign-off once read the port paths
-into the response credits 25 ps worse than the router), hold at least ``eco_hold_margin`` (5 ps),
+into the response credits 25 ps worse than the router), hold at least ``eco_hold_margin`` (5 ps in
+the runs below, 10 ps since commit 7beb6b7),
 and no pin over a slew, load or fanout limit. Where nothing falls short, the stage says so and saves
 the routed layout unchanged. Otherwise it repairs only what falls short, keeps every unchanged cell
 locked while the new and resized cells are legalized, takes the wires off each net with a new,
@@ -75,6 +76,75 @@ still short, and the layout went on to sign-off as it was. That run also showed 
 runs only where something falls short: with limit and hold repair called on every run, the first
 trial added 629 buffers for limits that the timer did not find broken and 320 hold buffers at ends
 that met the margin, and routed 6,211 nets again for a gain of 2.5 ps.
+
+Constraints read after extraction
+---------------------------------
+
+At 16953ed the stage read the slice's worst hold as +8.4 ps and sign-off read +5.2 ps; on the top
+the flat timing of the whole block read +0.9 ps at input-port ends that the stage had padded to
++5.1 ps. The port budgets count from the mean clock arrival at the registers, and the helper that
+sets them picks a reference register when the constraints are read. The stage read its
+constraints before the extracted wires were in, so it picked a register of an earlier arrival.
+
+Sessions on the slice, kept outside the repository, showed the effect on one end, at SS in the
+functional mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Session
+     - Layout with 8 hold buffers more
+     - Routed layout before the stage
+   * - Constraints, then extraction (the stage until now)
+     - +8.7 ps
+     - +8.8 ps
+   * - Constraints, extraction, constraints again (the stage now)
+     - +5.5 ps
+     - +1.0 ps
+   * - Extraction read first, then the constraints
+     - +5.5 ps
+     - +2.6 ps
+   * - Sign-off
+     - +4.5 ps
+     - +5.2 ps (16953ed)
+
+The stage now reads both modes' constraints again after each extraction (``read_mode_constraints``
+in ``flow/eco.tcl``). On the routed slice it then reads 1.6 ps below a session that read the
+wires first. That errs towards more repair, and its cause was not looked into. Sign-off still
+reads its own extraction, and the gap to it was not closed.
+
+With the hold margin raised from 5 to 10 ps at both levels (commit 7beb6b7), the main build gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Slice
+     - Top
+   * - Stage, hold before / after, worst scene
+     - +1.0 / +10.2 ps
+     - -10.2 / +8.9 ps
+   * - Stage, setup at SS
+     - +95.2 ps
+     - +36.6 ps
+   * - Cells added by the stage / nets routed again
+     - 11 / 24
+     - 206 / 483
+   * - Sign-off's timing group (``--only timing``), hold / setup
+     - +9.5 / +109.1 ps
+     - +6.0 / +37.7 ps
+   * - Flat timing of the whole block (``check-flat-timing``), hold / setup
+     - +6.0 ps (func FF) / +27.0 ps (func SS)
+     -
+
+On the top the stage stopped at +8.9 ps and said so (``eco: still short after repair``). Sign-off
+read that end, a scan shift path from ``u_rsp_xbar.g_entry[7].word_q[49]`` into
+``u_regs.fault_count[0]``, at +6.0 ps. The top was placed and routed again in this build because
+the slice's views changed, and its setup came out lower than at 16953ed (+37.7 against +56.1 ps at
+sign-off), which no setting of this stage touches. The release record gives the figures of the
+clean build.
 
 Not checked
 -----------
