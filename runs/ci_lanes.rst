@@ -47,3 +47,41 @@ with the slice watch.
 
 The top's mutant draw is the longest lane and sets the run time. The lanes ask for up to 22
 threads on 15 cores while all five run, so the times above hold for this machine only.
+
+Trial of commit d33073e
+-----------------------
+
+After the fourth round of bench changes, which made the array run about a third longer, and the
+hand-off figures script's damaged sets in lane 4, ``.ci/run`` was run again the same way in a fresh
+clone of commit d33073e. All 18 checks passed in 999 s (16 minutes 39 seconds). The release run's
+own checks were running on the same machine at the time, so the lanes had fewer free cores than
+in the trial above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 68 20
+
+   * - Lane
+     - Checks
+     - Time
+   * - 1
+     - top mutants
+     - 991 s
+   * - 2
+     - top lock, design, bench, coverage
+     - 616 s
+   * - 3
+     - slice mutants
+     - 674 s
+   * - 4
+     - slice lock, design, bench, coverage (567 s); reference model self-test (2 s); bench in the
+       project's simulator with the slice watch (57 s); model figures (2 s) and their faults
+       (2 s); hand-off figures faults (2 s)
+     - 632 s
+   * - 5
+     - slice flow (35 s), equivalence (10 s), floorplan check (11 s) and faults (7 s),
+       constraint faults (1 s), slice early sign-off (137 s), top early sign-off (430 s), top
+       floorplan check (11 s) and its faults (137 s)
+     - 779 s
+
+The top's mutant draw still sets the run time, 40 s longer than before.
