@@ -139,9 +139,10 @@ With the hold margin raised from 5 to 10 ps at both levels (commit 7beb6b7), the
      - +6.0 ps (func FF) / +27.0 ps (func SS)
      -
 
-On the top the stage stopped at +8.9 ps and said so (``eco: still short after repair``). Sign-off
-read that end, a scan shift path from ``u_rsp_xbar.g_entry[7].word_q[49]`` into
-``u_regs.fault_count[0]``, at +6.0 ps. The top was placed and routed again in this build because
+On the top the stage stopped at +8.9 ps and said so (``eco: still short after repair``). Sign-off's
+worst hold end is a scan shift path from ``u_rsp_xbar.g_entry[7].word_q[49]`` into
+``u_regs.fault_count[0]``, at +6.0 ps; whether the stage read that end as its worst was not
+checked. The top was placed and routed again in this build because
 the slice's views changed, and its setup came out lower than at 16953ed (+37.7 against +56.1 ps at
 sign-off), which no setting of this stage touches. The release record gives the figures of the
 clean build.

@@ -73,8 +73,14 @@ flat, with each slice copy on its own extraction, where sign-off timed the slice
 Liberty view, so it stands 1.8 ps and 0.5 ps below. Shift-mode setup at SS reads +255.5 ps here
 and +259.5 ps in sign-off.
 
+Release 1.0
+-----------
+
+The release run read the set of commit dfb6582 again, now in each mode at SS, TT and FF as well;
+its figures, with sign-off's beside them, are in ``runs/release_1.0.rst``. Every session passed.
+
 Not compared
 ------------
 
-The TT corner was not timed, and the SRAM's arcs in every session come from its typical-only
+In the reading of 16953ed above, the TT corner was not timed, and the SRAM's arcs in every session come from its typical-only
 view, so every path that reads a macro is an estimate.

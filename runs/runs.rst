@@ -39,4 +39,6 @@ top_cell_classes (quiet)      top      detailed route    +32.8        0         
 top_cell_classes (lean)       top      detailed route    +27.7        0           +6.8        0           0      6,013
 release_signoff (16953ed)     slice    sign-off          +109.1       0           +5.2        0           0      2,762
 release_signoff (16953ed)     top      sign-off          +56.1        0           +5.9        0           0      6,440
+release_1.0 (dfb6582)         slice    sign-off          +109.1       0           +9.5        0           0      2,763
+release_1.0 (dfb6582)         top      sign-off          +37.7        0           +6.0        0           0      6,418
 ============================  =======  ================  ===========  ==========  ==========  ==========  =====  ===========
