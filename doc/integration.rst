@@ -58,6 +58,80 @@ held to the target in the specification under Clocking. The skew between the
 ``clk`` pin and the chip's flops that talk to the block is left to the chip,
 and you must cover it in the chip's own uncertainty.
 
+The views carry these insertion delays from each clock pin to the block's
+registers, as their ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs at the smallest input slew (``FIGURES.rst`` of the release's hand-off
+set):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 18 16 16 14
+
+   * - View
+     - Corner
+     - Clock pin
+     - Shortest (ps)
+     - Longest (ps)
+     - Spread (ps)
+   * - ``iotlb_top_SS.lib``
+     - SS
+     - ``apb_pclk``
+     - 70.2
+     - 81.3
+     - 11.0
+   * - ``iotlb_top_SS.lib``
+     - SS
+     - ``clk``
+     - 355.3
+     - 443.6
+     - 88.3
+   * - ``iotlb_top_TT.lib``
+     - TT
+     - ``apb_pclk``
+     - 55.7
+     - 63.4
+     - 7.7
+   * - ``iotlb_top_TT.lib``
+     - TT
+     - ``clk``
+     - 268.8
+     - 333.2
+     - 64.4
+   * - ``iotlb_top_FF.lib``
+     - FF
+     - ``apb_pclk``
+     - 47.2
+     - 53.5
+     - 6.2
+   * - ``iotlb_top_FF.lib``
+     - FF
+     - ``clk``
+     - 220.1
+     - 272.6
+     - 52.5
+   * - ``iotlb_slice_SS.lib``
+     - SS
+     - ``clk``
+     - 178.6
+     - 244.7
+     - 66.1
+   * - ``iotlb_slice_TT.lib``
+     - TT
+     - ``clk``
+     - 133.2
+     - 174.9
+     - 41.7
+   * - ``iotlb_slice_FF.lib``
+     - FF
+     - ``clk``
+     - 107.4
+     - 138.9
+     - 31.5
+
+The spread between the shortest and the longest is the block's own skew at
+that corner, as the view sees it from the pin. It is already in every
+setup, hold and clock-to-output arc, so you do not add it to your budget.
+
 Reset sequencing
 ----------------
 
@@ -147,28 +221,32 @@ look.
    * - Edge
      - Ports
      - Pins
-     - Layers
+     - Pins by layer
      - Placement
    * - North
      - ``clk``, ``rst_n``, ``tr0_*``, ``tr1_*``
-     - 274
-     - M7
+     - 274 (150 in, 124 out)
+     - M7 274
      - Near the centre line
    * - South
      - ``tr2_*``, ``tr3_*``
-     - 272
-     - M7
+     - 272 (148 in, 124 out)
+     - M7 272
      - Near the centre line
    * - East
      - ``ptw_*``, ``inv_*``
-     - 187
-     - M4, M6
+     - 187 (117 in, 70 out)
+     - M4 112, M6 75
      - Along the spine
    * - West
      - ``apb_*``, ``scan_*``
-     - 317
-     - M4, M6
+     - 317 (167 in, 150 out)
+     - M4 200, M6 117
      - Along the spine
+
+The counts come from the top's LEF by ``scripts/handoff_figures.py``, which ``make handoff``
+runs into ``FIGURES.rst`` of the hand-off set, with the same map for the slice and the supply
+pins' layers.
 
 Place the translation clients north and south of the block near its middle,
 and the walker and invalidation source to its east.
@@ -197,6 +275,16 @@ specification gives. The drop in the chip's package and bumps comes on top
 of the block's. If your bump map differs from this, the IR drop must be run
 again.
 
+Sign-off's drop analysis feeds each rail from 65 ``VDD`` and 70 ``VSS``
+bumps over the block (``signoff/iotlb_top.toml``, ``[power]``). In the
+release run the block drew 196.6 mW over the bench's full-load window at
+0.7 V, which is 281 mA on each rail, or 4.3 mA per ``VDD`` bump and
+4.0 mA per ``VSS`` bump on average. The largest current in any grid
+segment was 4.1 on ``VDD`` and 4.5 on ``VSS`` mA. These are estimates, because the power of the
+SRAMs rests on their typical-only view, and the current per bump is an
+average: the analysis reports the drop at each node, not the current of
+each bump.
+
 Scan hookup
 ===========
 
@@ -207,23 +295,38 @@ in the specification under Scan, and each holds flops of one clock domain.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 56
+   :widths: 26 16 18 40
 
    * - Chains
      - Clock
      - Flops
+     - What ``scan_out`` returns
    * - 0 to 17
      - ``clk``
-     - 376 each (``runs/top_scan_chains.rst``)
+     - 376 each
+     - ``scan_in``, as shifted in
    * - 18
      - ``clk``
-     - 375 (``runs/top_scan_chains.rst``)
+     - 375
+     - ``scan_in`` inverted
    * - 19
      - ``apb_pclk``
-     - 56 (``runs/top_scan_chains.rst``)
-   * - 20 to 115
+     - 56
+     - ``scan_in``, as shifted in
+   * - 20 + 12 s to 30 + 12 s, for slice s from 0 to 7
      - ``clk``
-     - The slice's 12 chains in each of the eight slices
+     - 305 each (slice chains 0 to 10)
+     - ``scan_in`` inverted
+   * - 31 + 12 s
+     - ``clk``
+     - 302 (slice chain 11)
+     - ``scan_in``, as shifted in
+
+Every scan flop of the kit has only an inverting output, so a chain with
+an odd count of flops returns its input inverted. The lengths and the
+inversion are what the project's scan shift check measured on the routed
+netlists of the release run, by shifting a pattern through each chain
+(``runs/release_1.0.rst``).
 
 Shift runs both clocks at the shift frequency of the specification under
 Clocking. Hold ``scan_mode`` at 1 throughout a test. The reset synchronizers
@@ -279,25 +382,32 @@ loaded.
        so one file serves every corner.
    * - ``NAME.func.sdc``, ``NAME.shift.sdc``
      - The constraints of the ``func`` and ``shift`` modes of each level
+   * - ``FIGURES.rst``
+     - The pin map of each level by edge and layer, its supply pins, and
+       the clock insertion delays that its Liberty views carry, written by
+       ``scripts/handoff_figures.py`` from the set itself
 
 ``make handoff-read`` reads the set as chip integration does. It checks
 each LEF against its Liberty views, then times the top's and the slice's
 netlists flat with both SPEF files, the slice's once for each copy, in each
-mode at SS and FF (``runs/handoff_read.rst``).
+mode at SS, TT and FF (``runs/handoff_read.rst``).
 
 Sign-off status
 ===============
 
-Both levels passed their whole sign-off runs, and every project check
-passed, in the clean-checkout run of commit 16953ed
-(``runs/release_signoff.rst``). Its block-wide static drop is given there.
-Those drop and power figures rest on the SRAM's typical-only power view, so
-they are estimates.
+Release 1.0 is commit dfb6582. Both levels passed their whole sign-off
+runs, and every project check passed, in the clean-checkout release run
+(``runs/release_1.0.rst``, ``doc/release-1.0.rst``). Its block-wide static
+drop is given there. Those drop and power figures rest on the SRAM's
+typical-only power view, so they are estimates.
 
 Open items
 ==========
 
-* The hand-off set has not been timed at TT (``runs/handoff_read.rst``).
-* The release run's figures for the bump current at full load, the
-  insertion delay that the Liberty views carry and the slices' chain lengths
-  are not yet given here.
+* Top mutants 2 and 18 survive sign-off's draw. The slice watch catches
+  both in the project's simulator runs, but sign-off's bench may not look
+  inside the design (``runs/bench_mutants.rst``).
+* The current per bump above is an average over each rail's bumps, not a
+  figure for each bump.
+* The change stage and sign-off read hold a few picoseconds apart
+  (``runs/eco_stage.rst``); the stage's 10 ps margin covers the gap seen.

@@ -1121,8 +1121,9 @@ top's own logic is about 1.5 times the plan, mostly in the context match of
 four ports, the 32 landing entries and the spine registers. Neither level
 was padded or cut to reach a size.
 
-The routed layouts of commit 16953ed hold these standard cells, taps and
-fill aside:
+The routed layouts of release 1.0 (commit dfb6582, ``runs/release_1.0.rst``)
+hold these standard cells, taps and fill aside, with the synthesized counts
+of sign-off's size check beside them:
 
 .. list-table::
    :header-rows: 1
@@ -1132,23 +1133,24 @@ fill aside:
      - Synthesized
      - Routed
    * - ``iotlb_slice``
-     - 15,201
-     - 17,561
+     - 15,193
+     - 17,572
    * - ``iotlb_top``, own cells
-     - 27,775
-     - 38,633
+     - 28,266
+     - 39,078
    * - Placed, eight slices and the top
      -
-     - 179,121
+     - 179,654
 
 The slice grows by its port buffers, clock tree and hold buffers. The top
 grows mostly by repeaters on the spine wires to and from the slices and on
-the port nets, which setup repair at placement leaves, and by about 1,200
+the port nets, which setup repair at placement leaves, and by about 1,400
 hold buffers, most of them on scan shift paths and behind input ports,
 whose minimum delay of 0 ps is set against the mean register clock. The
-top's own cells stay about twice the plan and the whole design about 8%
-below it, for the reasons given above for synthesis. The breakdown by class
-is in ``runs/top_cell_classes.rst``.
+top's synthesis is timed against the slice's Liberty views, so its count
+moves a little with each slice layout. The top's own cells stay about twice
+the plan and the whole design about 7% below it, for the reasons given above
+for synthesis. The breakdown by class is in ``runs/top_cell_classes.rst``.
 
 RTL freeze
 ==========
