@@ -11,8 +11,9 @@ Release commit
 
 The release commit is dfb6582. ``make signoff SIGNOFF_FLAGS=--record`` and
 then ``make handoff`` were run from a fresh clone of it with an empty build
-folder (``runs/release_1.0.rst``). Later commits add records and documents
-only; none changes the RTL, the constraints or the layout flow.
+folder (``runs/release_1.0.rst``). Later commits add records, documents and
+a fix to the worst-paths report (d33073e); none changes the RTL, the
+constraints, the layout flow or what sign-off reads.
 
 What is delivered
 =================

@@ -25,7 +25,9 @@ Every figure below comes from the release run: `make signoff
 SIGNOFF_FLAGS=--record`, then `make handoff` and `make handoff-read`, in a
 fresh clone of commit dfb6582 with an empty build folder
 (`runs/release_1.0.rst`). The RTL is the one frozen at commit bf4f327. Later
-commits add records and documents only.
+commits add records, documents and a fix to the worst-paths report
+(d33073e); none changes the RTL, the constraints, the layout flow or what
+sign-off reads.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
