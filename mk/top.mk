@@ -160,6 +160,13 @@ check-top-floorplan-fails: $(TOP_DIR)/3_place.odb
 	  openroad -no_splash -exit $(TOP_FLOORPLAN_CASES)/damage.tcl 2>&1 | grep -E "^damage:|^Error"
 	@sed "s/chains of at most/chains of up to/" doc/specification.rst > $(TOP_DAMAGED)/doc/specification.rst
 	@cp doc/integration.rst $(TOP_DAMAGED)/doc/
+	@mkdir -p $(TOP_DAMAGED)/doc_directions $(TOP_DAMAGED)/doc_sum
+	@cp doc/specification.rst $(TOP_DAMAGED)/doc_directions/ && cp doc/specification.rst $(TOP_DAMAGED)/doc_sum/
+	@sed "s/- 274 (150 in, 124 out)/- 274 (151 in, 123 out)/" doc/integration.rst > $(TOP_DAMAGED)/doc_directions/integration.rst
+	@sed "s/- 187 (117 in, 70 out)/- 187 (117 in, 71 out)/" doc/integration.rst > $(TOP_DAMAGED)/doc_sum/integration.rst
+	@! cmp -s doc/integration.rst $(TOP_DAMAGED)/doc_directions/integration.rst \
+	  && ! cmp -s doc/integration.rst $(TOP_DAMAGED)/doc_sum/integration.rst \
+	  || { echo "check-top-floorplan-fails: FAIL the pin table's figures were not found to damage"; exit 1; }
 	$(call expect_top_fault,pin_edge,$(TOP_FLOW)/settings.tcl,$(TOP_DAMAGED)/pin_edge.def,doc,tr2_req_valid is on the north edge)
 	$(call expect_top_fault,clock_pin,$(TOP_FLOW)/settings.tcl,$(TOP_DAMAGED)/clock_pin.def,doc,FAIL  clk at x)
 	$(call expect_top_fault,slice_row,$(TOP_FLOW)/settings.tcl,$(TOP_DAMAGED)/slice_row.def,doc,FAIL  slice 1 at)
@@ -174,7 +181,9 @@ check-top-floorplan-fails: $(TOP_DIR)/3_place.odb
 	$(call expect_top_fault,settings_chains,$(TOP_FLOORPLAN_CASES)/long_chains.tcl,$(TOP_DIR)/3_place.def,doc,FAIL  settings: scan_chain_limit)
 	$(call expect_top_fault,missing_layout,$(TOP_FLOW)/settings.tcl,$(TOP_DAMAGED)/missing.def,doc,cannot read)
 	$(call expect_top_fault,reworded_specification,$(TOP_FLOW)/settings.tcl,$(TOP_DIR)/3_place.def,$(TOP_DAMAGED)/doc,cannot read)
-	@echo "check-top-floorplan-fails: PASS on the real layout, FAIL on each of 14 faults"
+	$(call expect_top_fault,pin_directions,$(TOP_FLOW)/settings.tcl,$(TOP_DIR)/3_place.def,$(TOP_DAMAGED)/doc_directions,FAIL  150 input pins on the north edge)
+	$(call expect_top_fault,pin_sum,$(TOP_FLOW)/settings.tcl,$(TOP_DIR)/3_place.def,$(TOP_DAMAGED)/doc_sum,do not add up to 187)
+	@echo "check-top-floorplan-fails: PASS on the real layout, FAIL on each of 16 faults"
 
 # Full sign-off of the routed top at every corner. It needs the slice's own run on the same GDS and RTL.
 top-signoff: $(TOP_DIR)/7_eco.odb $(TOP_VIEW_DIR)/$(TOP).gds $(foreach corner,SS FF TT,$(SLICE_VIEW_DIR)/$(SLICE)_$(corner).lib)

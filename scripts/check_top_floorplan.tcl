@@ -86,17 +86,22 @@ set rows [section_text $integration "Floorplan and pin edges"]
 for {set line 0} {$line < [llength $rows]} {incr line} {
   if {[regexp {^\s*\* - (North|South|East|West)\s*$} [lindex $rows $line] -> edge]} {
     if {![regexp {^\s*- (.*)$} [lindex $rows [expr {$line + 1}]] -> ports] ||
-        ![regexp {^\s*- (\d+)\s*$} [lindex $rows [expr {$line + 2}]] -> count]} {
+        ![regexp {^\s*- (\d+) \((\d+) in, (\d+) out\)\s*$} [lindex $rows [expr {$line + 2}]] -> count inputs outputs]} {
       error "$tag: cannot read the ports and pin count of the $edge edge in $integration"
     }
-    dict set edges [string tolower $edge] [dict create patterns [regexp -all -inline {[\w*]+} $ports] count $count]
+    if {$inputs + $outputs != $count} {
+      error "$tag: the $edge edge's $inputs inputs and $outputs outputs do not add up to $count in $integration"
+    }
+    dict set edges [string tolower $edge] [dict create patterns [regexp -all -inline {[\w*]+} $ports] count $count \
+      INPUT $inputs OUTPUT $outputs]
   }
 }
 if {[dict size $edges] != 4} {
   error "$tag: cannot read four edges from the pin table in $integration"
 }
 dict for {edge entry} $edges {
-  puts "$tag: pin table: [dict get $entry count] pins on the $edge edge: [dict get $entry patterns]"
+  puts "$tag: pin table: [dict get $entry count] pins ([dict get $entry INPUT] in, [dict get $entry OUTPUT] out)\
+    on the $edge edge: [dict get $entry patterns]"
 }
 
 # settings against the specification
@@ -182,6 +187,7 @@ set centre_east [[lindex $clock_row $middle] xMin]
 
 # signal pins: edge by location, the table's edge by name, layer
 set counts [dict create north 0 south 0 east 0 west 0]
+set directions [dict create]
 set misplaced {}
 set high_pins {}
 foreach bterm [$block getBTerms] {
@@ -218,6 +224,7 @@ foreach bterm [$block getBTerms] {
   }
   if {$side in [dict keys $counts]} {
     dict incr counts $side
+    dict incr directions "$side [$bterm getIoType]"
   }
   set layer [[$box getTechLayer] getName]
   if {[level $layer] > [level $signal_top]} {
@@ -232,6 +239,11 @@ check [expr {![llength $high_pins]}] [string trim "every signal pin at most on $
 dict for {edge count} $counts {
   set planned [dict get $edges $edge count]
   check [expr {$count == $planned}] "$count pins on the $edge edge, the table gives $planned"
+  foreach direction {INPUT OUTPUT} {
+    set found [expr {[dict exists $directions "$edge $direction"] ? [dict get $directions "$edge $direction"] : 0}]
+    set planned [dict get $edges $edge $direction]
+    check [expr {$found == $planned}] "$found [string tolower $direction] pins on the $edge edge, the table gives $planned"
+  }
 }
 check [expr {[info exists clock_pin] && [lindex $clock_pin 0] eq $clock_edge && [lindex $clock_pin 1] > $centre_west \
   && [lindex $clock_pin 1] < $centre_east}] [format "clk at x %s um on the %s edge, the middle channel spans %.3f to %.3f um" \
