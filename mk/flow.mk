@@ -6,6 +6,10 @@ KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
 PLATFORM_DIR := $(BUILD)/platform/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
+# Stages hand their routed wires to OpenROAD's extractor, the one that sign-off runs, since the
+# router's own extraction read them with 8.7% more capacitance.
+export EXTRACTOR := openroad -threads 1 -no_splash -exit
+
 .PHONY: FORCE
 FORCE:
 
@@ -53,7 +57,7 @@ SLICE_SDC := constraints/$(SLICE).func.sdc
 SLICE_RTL := rtl/iotlb_pkg.sv rtl/iotlb_slice.sv rtl/iotlb_slice_in.sv rtl/iotlb_slice_pipe.sv \
   rtl/iotlb_slice_state.sv rtl/iotlb_missq.sv rtl/iotlb_sweep.sv rtl/iotlb_range_match.sv \
   rtl/iotlb_sram_256x64.sv rtl/iotlb_clock_gate.sv
-SLICE_COMMON := $(SLICE_FLOW)/settings.tcl flow/kit.tcl $(SLICE_SDC) $(LAYOUT_HOOKS)
+SLICE_COMMON := $(SLICE_FLOW)/settings.tcl flow/kit.tcl flow/extract.tcl $(SLICE_SDC) $(LAYOUT_HOOKS)
 
 # slice synthesis
 $(eval $(call content_stamp,$(SLICE_DIR)/stamps/synth.md5,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl $(call kit_libs,SS) $(MACRO_LIB)))
@@ -107,7 +111,7 @@ $(SLICE_DIR)/views/$(SLICE).views.sdc: $(SLICE_SDC)
 	@mkdir -p $(@D)
 	@grep -v -e set_driving_cell -e set_timing_derate $< > $@
 
-$(SLICE_VIEWS): $(SLICE_DIR)/7_eco.odb $(SLICE_DIR)/views/$(SLICE).views.sdc $(SLICE_FLOW)/views.tcl
+$(SLICE_VIEWS): $(SLICE_DIR)/7_eco.odb $(SLICE_DIR)/views/$(SLICE).views.sdc $(SLICE_FLOW)/views.tcl flow/kit.tcl flow/extract.tcl
 $(SLICE_VIEWS): STAGE_SCRIPT := $(SLICE_FLOW)/views.tcl
 $(SLICE_VIEWS): STAGE_INPUT := $(SLICE_DIR)/7_eco.odb
 $(SLICE_VIEWS): SDC := $(SLICE_DIR)/views/$(SLICE).views.sdc
@@ -119,7 +123,7 @@ $(SLICE_DIR)/views/$(SLICE)_TT.lib: KIT_LIBS := $(KIT_LIBS_TT)
 # Netlists, parasitics and constraints of the routed slice for the hand-off. The timing netlist
 # leaves out taps and fill, and the LVS netlist keeps them with the supply pins.
 SLICE_HANDOFF_VIEWS := $(addprefix $(SLICE_DIR)/views/$(SLICE),.v .lvs.v .spef .func.sdc .shift.sdc)
-$(SLICE_HANDOFF_VIEWS): $(SLICE_DIR)/7_eco.odb $(SLICE_FLOW)/views.tcl
+$(SLICE_HANDOFF_VIEWS): $(SLICE_DIR)/7_eco.odb $(SLICE_FLOW)/views.tcl flow/kit.tcl flow/extract.tcl
 $(SLICE_HANDOFF_VIEWS): STAGE_SCRIPT := $(SLICE_FLOW)/views.tcl
 $(SLICE_HANDOFF_VIEWS): STAGE_INPUT := $(SLICE_DIR)/7_eco.odb
 $(SLICE_HANDOFF_VIEWS): KIT_LIBS := $(KIT_LIBS_SS)

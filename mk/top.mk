@@ -7,7 +7,7 @@ TOP_SDC := constraints/$(TOP).func.sdc
 TOP_RTL := rtl/iotlb_pkg.sv rtl/iotlb_top.sv rtl/iotlb_port_in.sv rtl/iotlb_ctx.sv rtl/iotlb_req_xbar.sv \
   rtl/iotlb_rsp_xbar.sv rtl/iotlb_ptw_if.sv rtl/iotlb_inv.sv rtl/iotlb_apb.sv rtl/iotlb_cdc.sv rtl/iotlb_regs.sv \
   rtl/iotlb_reset_sync.sv rtl/iotlb_sync.sv rtl/iotlb_clock_gate.sv
-TOP_COMMON := $(TOP_FLOW)/settings.tcl flow/kit.tcl $(LAYOUT_HOOKS)
+TOP_COMMON := $(TOP_FLOW)/settings.tcl flow/kit.tcl flow/extract.tcl $(LAYOUT_HOOKS)
 
 # the slice by its placed abstract; SLICE_VIEW_DIR may point elsewhere while the slice is rebuilt
 SLICE_VIEW_DIR ?= $(SLICE_DIR)/views
@@ -66,7 +66,7 @@ $(TOP_VIEW_SDC): $(TOP_SDC)
 	@mkdir -p $(@D)
 	@grep -v -E -e set_driving_cell -e '^set_timing_derate -(early|late) [0-9.]+ -(cell|net)_delay$$' $< > $@
 
-$(TOP_VIEWS): $(TOP_DIR)/7_eco.odb $(TOP_VIEW_SDC) $(TOP_FLOW)/views.tcl
+$(TOP_VIEWS): $(TOP_DIR)/7_eco.odb $(TOP_VIEW_SDC) $(TOP_FLOW)/views.tcl flow/kit.tcl flow/extract.tcl
 $(TOP_VIEWS): STAGE_SCRIPT := $(TOP_FLOW)/views.tcl
 $(TOP_VIEWS): STAGE_INPUT := $(TOP_DIR)/7_eco.odb
 $(TOP_VIEWS): SDC := $(TOP_VIEW_SDC)

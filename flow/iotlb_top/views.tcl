@@ -24,8 +24,7 @@ switch -glob -- [file tail $output] {
     write_verilog -remove_cells [concat $fill_cells $tap_master] $output
   }
   *.spef {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $output
+    extract_for_timing [file rootname [file tail $output]]
   }
   *.sdc {
     write_sdc -digits 3 $output
