@@ -146,6 +146,17 @@ check-ir-sum:
 	$(call run_check,check_ir_sum,$(PYTHON) scripts/check_ir_sum.py \
 	  --slice $(SLICE_SIGNOFF_OUT)/report.json --top $(TOP_SIGNOFF_OUT)/report.json)
 
+# current of each bump, from sign-off's drop analysis of the top at the power corner's voltage
+BUMP_LIBERTY := $(firstword $(KIT_LIBS_TT))
+BUMP_CASES := tests/cases/bump_current
+check_bump_current = $(PYTHON) scripts/check_bump_current.py --config $(1) --ir $(2) --report $(3) \
+  --liberty $(BUMP_LIBERTY) --out $(4)
+
+.PHONY: check-bump-current
+check-bump-current: $(BUMP_LIBERTY)
+	$(call run_check,check_bump_current,$(call check_bump_current,signoff/$(TOP).toml,$(TOP_SIGNOFF_OUT)/ir,\
+	  $(TOP_SIGNOFF_OUT)/report.json,$(CHECKS_DIR)/bump_current.txt))
+
 # Hit latency and lookup rate of the bench's own runs against the reference model
 MODEL_LATENCY_LOG ?= $(POPPY_DIR)/runs/test=hit_latency_seed=1.log
 MODEL_WORKLOAD_LOG ?= $(POPPY_DIR)/runs/test=workload_seed=1.log
@@ -173,7 +184,7 @@ check-model-figures-fails:
 	done; echo "check-model-figures-fails: every damaged log failed"
 
 OWN_CHECKS := sim check-model-figures check-reset-xstate check-reset-xstate-netlist check-vt-share check-utilization check-channels \
-  check-flat-timing check-clock-tree check-idle-power check-scan-shift check-ir-sum \
+  check-flat-timing check-clock-tree check-idle-power check-scan-shift check-ir-sum check-bump-current \
   check-top-floorplan check-top-floorplan-routed check-top-floorplan-fails
 
 # Run every check, even after one fails, and fail at the end.
@@ -229,6 +240,12 @@ own-checks-faults:
 	  tests/cases/scan_shift/cut_chain.v sim/ICGx1_ASAP7_75t_R.sv)
 	$(call expect_failure,check_ir_sum,drop over 3.0% on VDD,$(PYTHON) scripts/check_ir_sum.py \
 	  --slice tests/cases/ir_sum/slice.json --top tests/cases/ir_sum/top.json)
+	$(call expect_failure,check_bump_current_strap,bump at (60.0$(comma) 10.0) um carries no current,$(call check_bump_current,\
+	  $(BUMP_CASES)/config.toml,$(BUMP_CASES)/ir,$(BUMP_CASES)/report.json,$(FAULTS_DIR)/bump_current.txt))
+	$(call expect_failure,check_bump_current_sum,bumps carry 1.5 mA$(comma) the power gives 3.0 mA,$(call check_bump_current,\
+	  $(BUMP_CASES)/config.toml,$(BUMP_CASES)/ir,$(BUMP_CASES)/report_high.json,$(FAULTS_DIR)/bump_current.txt))
+	$(call expect_failure,check_bump_current_line,line 5 cannot be read,$(call check_bump_current,\
+	  $(BUMP_CASES)/config.toml,$(BUMP_CASES)/cut,$(BUMP_CASES)/report.json,$(FAULTS_DIR)/bump_current.txt))
 	@echo "own-checks-faults: PASS every check failed on its bad input"
 
 # Ten worst setup and hold ends of each level, mode and corner, on sign-off's layout and extraction.
