@@ -147,13 +147,13 @@ check-ir-sum:
 	  --slice $(SLICE_SIGNOFF_OUT)/report.json --top $(TOP_SIGNOFF_OUT)/report.json)
 
 # current of each bump, from sign-off's drop analysis of the top at the power corner's voltage
-BUMP_LIBERTY := $(firstword $(KIT_LIBS_TT))
+BUMP_LIBERTY = $(firstword $(KIT_LIBS_TT))
 BUMP_CASES := tests/cases/bump_current
 check_bump_current = $(PYTHON) scripts/check_bump_current.py --config $(1) --ir $(2) --report $(3) \
   --liberty $(BUMP_LIBERTY) --out $(4)
 
 .PHONY: check-bump-current
-check-bump-current: $(BUMP_LIBERTY)
+check-bump-current:
 	$(call run_check,check_bump_current,$(call check_bump_current,signoff/$(TOP).toml,$(TOP_SIGNOFF_OUT)/ir,\
 	  $(TOP_SIGNOFF_OUT)/report.json,$(CHECKS_DIR)/bump_current.txt))
 
