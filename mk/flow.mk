@@ -49,6 +49,10 @@ KIT_LIBS_SS := $(call kit_libs,SS) $(MACRO_LIB)
 KIT_LIBS_FF := $(call kit_libs,FF) $(MACRO_LIB)
 KIT_LIBS_TT := $(call kit_libs,TT) $(MACRO_LIB)
 
+# The slice's own LEFs, also where the top's stages ask for the slice's views, since the
+# extraction reads them.
+$(BUILD)/iotlb_slice/%: KIT_LEFS := $(KIT_LEFS)
+
 # slice partition
 SLICE := iotlb_slice
 SLICE_DIR := $(BUILD)/$(SLICE)

@@ -147,6 +147,38 @@ the slice's views changed, and its setup came out lower than at 16953ed (+37.7 a
 sign-off), which no setting of this stage touches. The release record gives the figures of the
 clean build.
 
+Sign-off's extraction
+---------------------
+
+The gap between the stage and sign-off lay in the extraction. The router's own extraction gave
+8.7% more capacitance than OpenROAD's, which sign-off runs, and the same timer read the top's
+worst FF hold at +8.8 ps on the first and +6.0 ps on the second (``runs/extraction.rst``). The
+stage now times the wires on OpenROAD's extraction, from a DEF of its database, before and after
+its repair. In the main build of commit 4f1f8e0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Slice
+     - Top
+   * - Stage, hold before / after, worst scene
+     - +3.1 / +10.1 ps
+     - +3.3 / +10.1 ps
+   * - Stage, setup at SS
+     - +105.1 ps
+     - +42.8 ps
+   * - Cells added by the stage / nets routed again
+     - 19 / 40
+     - 104 / 224
+   * - Sign-off's ``slack`` and ``electrical`` groups, hold / setup
+     - +10.2 / +109.1 ps
+     - +10.1 / +43.3 ps
+
+The stage's last reading and sign-off's now agree to 0.1 ps in hold at both levels, and the top
+reaches the 10 ps margin that it fell short of before.
+
 Not checked
 -----------
 

@@ -55,13 +55,18 @@ Figure                   Router's extraction      OpenROAD's extraction
 slice change stage,      +1.0 → +15.4 SS,         +3.1 → +13.9 SS,
 hold before → after      +6.0 → +10.2 FF          +6.6 → +10.1 FF
 slice sign-off hold      +9.5 ps                  +10.2 ps (slack run)
-top cells of its own     39,078                   38,818
 slice sign-off setup     +109.1 ps                +109.1 ps (slack run)
+top sign-off hold        +6.0 ps                  +10.1 ps (slack run)
+top sign-off setup       +37.7 ps                 +43.3 ps (slack run)
+top cells after the      39,086                   38,818
+change stage
 top change stage,        FF hold -10.2 → +8.9     FF hold +3.3 → +10.1
 before → after
 ======================== ======================== ========================
 
-Figures in the second column are from the release run and its build. The
-slack run is ``signoff run signoff/iotlb_slice.toml --only slack,electrical``
-on the new slice layout. The change stage now reaches its 10 ps hold margin on
-the figures that sign-off reads.
+Figures in the second column are from the release 1.0 run and its build. A slack
+run is ``signoff run signoff/LEVEL.toml --only slack,electrical`` on the new
+layout of the level. The change stage now reaches its 10 ps hold margin on the
+figures that sign-off reads, and its last reading equals sign-off's to 0.1 ps
+at both levels. The top was synthesized and laid out again, because the slice's
+views changed, so its setup figure moved as well.
