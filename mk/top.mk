@@ -75,6 +75,8 @@ $(TOP_VIEWS): KIT_LIBS := $(TOP_LIBS_SS)
 $(TOP_VIEWS): export KIT_LIBS_FAST :=
 $(TOP_VIEW_DIR)/$(TOP)_FF.lib: KIT_LIBS := $(TOP_LIBS_FF)
 $(TOP_VIEW_DIR)/$(TOP)_TT.lib: KIT_LIBS := $(TOP_LIBS_TT)
+$(TOP_VIEW_DIR)/$(TOP)_FF.lib: $(SLICE_VIEW_DIR)/$(SLICE)_FF.lib
+$(TOP_VIEW_DIR)/$(TOP)_TT.lib: $(SLICE_VIEW_DIR)/$(SLICE)_TT.lib
 
 # the constraints handed off are each mode's own in full, with the tree's port budgets
 $(TOP_VIEW_DIR)/$(TOP).func.sdc: $(TOP_SDC)
