@@ -27,6 +27,11 @@ switch -glob -- [file tail $output] {
     extract_for_timing [file rootname [file tail $output]]
   }
   *.sdc {
+    # Read the constraints again on the extracted wires, so that the port budgets name the
+    # reference register that sign-off picks at the slow corner.
+    extract_for_timing [file rootname [file tail $output]]
+    read_constraints $::env(SDC)
+    set_propagated_clock [all_clocks]
     write_sdc -digits 3 $output
   }
 }
