@@ -85,3 +85,47 @@ in the trial above.
      - 779 s
 
 The top's mutant draw still sets the run time, 40 s longer than before.
+
+Trials of commits aa66de4 and 457bb60
+-------------------------------------
+
+The CI run of commit 707ff27 failed in lane 5. The top's floorplan check read the pin table of
+the integration notes, whose count column had gained the inputs and outputs of each edge in that
+commit, and stopped with ``cannot read the ports and pin count of the North edge``. Its planted
+faults then failed on the real layout for the same reason. Commit aa66de4 reads the new column
+and checks the inputs and outputs of each edge as well, with two more planted faults. A trial of
+``.ci/run`` in a fresh clone of that commit, in the same empty environment, passed all 18 checks
+in 1,012 s (16 minutes 52 seconds), while a slice flow of four threads ran beside it.
+
+Commit 457bb60, with the extraction change, was tried the same way while the release 1.1 run's
+DRC of the top ran on eight cores. All 18 checks passed in 1,141 s (19 minutes 1 second).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 68 20
+
+   * - Lane
+     - Checks
+     - Time, 457bb60
+   * - 1
+     - top mutants
+     - 1,135 s
+   * - 2
+     - top lock, design, bench, coverage
+     - 744 s
+   * - 3
+     - slice mutants
+     - 825 s
+   * - 4
+     - slice lock, design, bench, coverage (731 s); reference model self-test (2 s); bench in the
+       project's simulator with the slice watch (61 s); model figures (2 s) and their faults
+       (4 s); hand-off figures faults (3 s)
+     - 803 s
+   * - 5
+     - slice flow (36 s), equivalence (13 s), floorplan check (11 s) and faults (9 s),
+       constraint faults (1 s), slice early sign-off (183 s), top early sign-off (717 s), top
+       floorplan check (15 s) and its faults (115 s)
+     - 1,100 s
+
+Every lane took longer than in the trial of d33073e because of the DRC beside it, and the run
+stayed within the 20-minute aim.

@@ -79,6 +79,37 @@ Release 1.0
 The release run read the set of commit dfb6582 again, now in each mode at SS, TT and FF as well;
 its figures, with sign-off's beside them, are in ``runs/release_1.0.rst``. Every session passed.
 
+Sign-off's extraction and reference register
+--------------------------------------------
+
+From commit 4f1f8e0 the set's SPEF files are OpenROAD's extraction, the one that sign-off runs
+(``runs/extraction.rst``). A clean build of commit 9621a82 then read with every session passing,
+but with FF hold at +0.9 ps against sign-off's +10.1 ps. The worst end was an input port path,
+``tr1_req_data[0]`` into ``g_port[1].u_port_in.stage_data[0]``, at the 0 ps minimum input delay.
+The set's SDC counted that delay from ``u_rsp_xbar.g_entry[22].word_q[0]``, whose clock arrives at
+226.2 ps at FF, where sign-off's FF session counts from ``u_ctx.g_map[8].map_q[6]``. The views
+session had picked the register at the mean clock arrival before the extracted wires were in.
+
+The views session now reads the constraints again after the extraction before it writes each
+SDC (commit 457bb60). The same build then read:
+
+=============  ==================  ==================  ==================
+Mode, corner   SDC before wires    SDC on the wires    Sign-off top
+=============  ==================  ==================  ==================
+func SS        +43.3 / +18.7       +43.3 / +18.8       +43.3 / +18.8
+func TT        +200.5 / +6.8       +185.2 / +13.6      +188.8 / +13.6
+func FF        +275.8 / +0.9       +259.3 / +10.1      +264.5 / +10.1
+shift SS       +287.7 / +18.7      +287.7 / +18.8      +287.7 / +18.8
+shift TT       +542.5 / +6.8       +542.5 / +13.6      +542.5 / +13.6
+shift FF       +684.0 / +0.9       +684.0 / +10.1      +684.0 / +10.1
+=============  ==================  ==================  ==================
+
+Each entry gives setup and then hold, in ps. Sign-off's column is its ``slack`` group on the same layout
+(``runs/extraction.rst``). The reading of the set now gives sign-off's worst hold at every mode and
+corner and its setup at SS, although it times the slices flat. Functional setup at TT and FF reads
+a few ps below sign-off, on paths with well over 100 ps to spare. The
+release 1.1 run read the set again (``runs/release_1.1.rst``).
+
 Not compared
 ------------
 
