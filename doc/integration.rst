@@ -60,8 +60,8 @@ and you must cover it in the chip's own uncertainty.
 
 The views carry these insertion delays from each clock pin to the block's
 registers, as their ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs at the smallest input slew (``FIGURES.rst`` of the release's hand-off
-set):
+arcs at the smallest input slew (``FIGURES.rst`` of the release 1.1
+hand-off set):
 
 .. list-table::
    :header-rows: 1
@@ -76,56 +76,56 @@ set):
    * - ``iotlb_top_SS.lib``
      - SS
      - ``apb_pclk``
-     - 70.2
-     - 81.3
-     - 11.0
+     - 74.3
+     - 87.1
+     - 12.8
    * - ``iotlb_top_SS.lib``
      - SS
      - ``clk``
-     - 355.3
-     - 443.6
-     - 88.3
+     - 350.7
+     - 443.2
+     - 92.5
    * - ``iotlb_top_TT.lib``
      - TT
      - ``apb_pclk``
-     - 55.7
-     - 63.4
-     - 7.7
+     - 59.4
+     - 68.8
+     - 9.4
    * - ``iotlb_top_TT.lib``
      - TT
      - ``clk``
-     - 268.8
-     - 333.2
-     - 64.4
+     - 266.7
+     - 335.6
+     - 68.9
    * - ``iotlb_top_FF.lib``
      - FF
      - ``apb_pclk``
-     - 47.2
-     - 53.5
-     - 6.2
+     - 50.6
+     - 58.6
+     - 8.0
    * - ``iotlb_top_FF.lib``
      - FF
      - ``clk``
-     - 220.1
-     - 272.6
-     - 52.5
+     - 219.3
+     - 276.4
+     - 57.1
    * - ``iotlb_slice_SS.lib``
      - SS
      - ``clk``
-     - 178.6
-     - 244.7
-     - 66.1
+     - 177.5
+     - 242.7
+     - 65.2
    * - ``iotlb_slice_TT.lib``
      - TT
      - ``clk``
-     - 133.2
-     - 174.9
-     - 41.7
+     - 132.4
+     - 173.9
+     - 41.5
    * - ``iotlb_slice_FF.lib``
      - FF
      - ``clk``
-     - 107.4
-     - 138.9
+     - 107.0
+     - 138.5
      - 31.5
 
 The spread between the shortest and the longest is the block's own skew at
@@ -276,14 +276,39 @@ of the block's. If your bump map differs from this, the IR drop must be run
 again.
 
 Sign-off's drop analysis feeds each rail from 65 ``VDD`` and 70 ``VSS``
-bumps over the block (``signoff/iotlb_top.toml``, ``[power]``). In the
-release run the block drew 196.6 mW over the bench's full-load window at
-0.7 V, which is 281 mA on each rail, or 4.3 mA per ``VDD`` bump and
-4.0 mA per ``VSS`` bump on average. The largest current in any grid
-segment was 4.1 on ``VDD`` and 4.5 on ``VSS`` mA. These are estimates, because the power of the
-SRAMs rests on their typical-only view, and the current per bump is an
-average: the analysis reports the drop at each node, not the current of
-each bump.
+bumps over the block (``signoff/iotlb_top.toml``, ``[power]``), each given as
+three points on the strap under its pad. In the release 1.1 run the block
+drew 196.6 mW over the bench's full-load window at 0.7 V, which is 281 mA on
+each rail. ``make check-bump-current`` sums, for each bump, the current that
+leaves its points in sign-off's current map of the grid, and checks that the
+bumps together carry the rail's current:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 19 19 19 19
+
+   * - Rail
+     - Bumps
+     - Largest bump (mA)
+     - Median bump (mA)
+     - Smallest bump (mA)
+     - Largest grid segment (mA)
+   * - ``VDD``
+     - 65
+     - 12.75, at (439, 44) um
+     - 3.34
+     - 0.64
+     - 4.06
+   * - ``VSS``
+     - 70
+     - 12.44, at (264, 219) um
+     - 2.31
+     - 0.64
+     - 4.49
+
+Sign-off's power report gives 184.5 mW of the total to the SRAM macros. These
+figures are estimates, because the power of the SRAMs rests on
+their typical-only view.
 
 Scan hookup
 ===========
@@ -326,7 +351,7 @@ Every scan flop of the kit has only an inverting output, so a chain with
 an odd count of flops returns its input inverted. The lengths and the
 inversion are what the project's scan shift check measured on the routed
 netlists of the release run, by shifting a pattern through each chain
-(``runs/release_1.0.rst``).
+(``runs/release_1.1.rst``).
 
 Shift runs both clocks at the shift frequency of the specification under
 Clocking. Hold ``scan_mode`` at 1 throughout a test. The reset synchronizers
@@ -343,7 +368,7 @@ estimates:
 * every arc of the Liberty views, at every corner, whose path reads an SRAM,
   and every timing figure of such a path,
 * the block's power and its static IR drop,
-* the current that each bump carries.
+* the current that each bump and grid segment carries.
 
 Hand-off views
 ==============
@@ -378,10 +403,13 @@ loaded.
      - The routed netlist with tap and fill cells and the supply
        connections, for LVS and power
    * - ``NAME.spef``
-     - Parasitics of the routed level. The PDK has one extraction rule set,
-       so one file serves every corner.
+     - Parasitics of the routed level, from OpenROAD's extractor with the
+       PDK's rules, which is the extraction that sign-off reads. The PDK has
+       one extraction rule set, so one file serves every corner.
    * - ``NAME.func.sdc``, ``NAME.shift.sdc``
-     - The constraints of the ``func`` and ``shift`` modes of each level
+     - The constraints of the ``func`` and ``shift`` modes of each level.
+       Each port budget counts from one named register, the one at the mean
+       clock arrival at SS on the extracted wires.
    * - ``FIGURES.rst``
      - The pin map of each level by edge and layer, its supply pins, and
        the clock insertion delays that its Liberty views carry, written by
@@ -395,10 +423,11 @@ mode at SS, TT and FF (``runs/handoff_read.rst``).
 Sign-off status
 ===============
 
-Release 1.0 is commit dfb6582. Both levels passed their whole sign-off
-runs, and every project check passed, in the clean-checkout release run
-(``runs/release_1.0.rst``, ``doc/release-1.0.rst``). Its block-wide static
-drop is given there. Those drop and power figures rest on the SRAM's
+Release 1.1 is commit 2009cf3. Both levels passed their whole sign-off
+runs, and every project check passed, in the clean-checkout release run of
+commit 9621a82, whose RTL, constraints, layout stages and sign-off inputs are
+those of the release commit (``runs/release_1.1.rst``,
+``doc/release-1.1.rst``). Its block-wide static drop is given there. Those drop and power figures rest on the SRAM's
 typical-only power view, so they are estimates.
 
 Open items
@@ -407,7 +436,3 @@ Open items
 * Top mutants 2 and 18 survive sign-off's draw. The slice watch catches
   both in the project's simulator runs, but sign-off's bench may not look
   inside the design (``runs/bench_mutants.rst``).
-* The current per bump above is an average over each rail's bumps, not a
-  figure for each bump.
-* The change stage and sign-off read hold a few picoseconds apart
-  (``runs/eco_stage.rst``); the stage's 10 ps margin covers the gap seen.

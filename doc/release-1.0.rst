@@ -2,6 +2,8 @@
 Auckland-IOTLB release 1.0 notes
 ==================================
 
+Release 1.1 replaces this release (``doc/release-1.1.rst``).
+
 Release 1.0 hands the block to chip integration as one hard macro,
 ``iotlb_top``, with eight copies of the hardened slice ``iotlb_slice`` and 64
 ``fakeram_256x64`` SRAM macros, on ASAP7 at a 900 MHz core clock.

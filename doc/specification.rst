@@ -1121,7 +1121,7 @@ top's own logic is about 1.5 times the plan, mostly in the context match of
 four ports, the 32 landing entries and the spine registers. Neither level
 was padded or cut to reach a size.
 
-The routed layouts of release 1.0 (commit dfb6582, ``runs/release_1.0.rst``)
+The routed layouts of release 1.1 (commit 9621a82, ``runs/release_1.1.rst``)
 hold these standard cells, taps and fill aside, with the synthesized counts
 of sign-off's size check beside them:
 
@@ -1134,18 +1134,18 @@ of sign-off's size check beside them:
      - Routed
    * - ``iotlb_slice``
      - 15,193
-     - 17,572
+     - 17,580
    * - ``iotlb_top``, own cells
-     - 28,266
-     - 39,078
+     - 27,820
+     - 38,810
    * - Placed, eight slices and the top
      -
-     - 179,654
+     - 179,450
 
 The slice grows by its port buffers, clock tree and hold buffers. The top
 grows mostly by repeaters on the spine wires to and from the slices and on
-the port nets, which setup repair at placement leaves, and by about 1,400
-hold buffers, most of them on scan shift paths and behind input ports,
+the port nets, which setup repair at placement leaves, and by about 1,300
+hold buffers (1,310 in release 1.1), most of them on scan shift paths and behind input ports,
 whose minimum delay of 0 ps is set against the mean register clock. The
 top's synthesis is timed against the slice's Liberty views, so its count
 moves a little with each slice layout. The top's own cells stay about twice

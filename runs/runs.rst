@@ -41,4 +41,8 @@ release_signoff (16953ed)     slice    sign-off          +109.1       0         
 release_signoff (16953ed)     top      sign-off          +56.1        0           +5.9        0           0      6,440
 release_1.0 (dfb6582)         slice    sign-off          +109.1       0           +9.5        0           0      2,763
 release_1.0 (dfb6582)         top      sign-off          +37.7        0           +6.0        0           0      6,418
+extraction (4f1f8e0)          slice    sign-off, part    +109.1       0           +10.2       n/a         n/a    n/a
+extraction (4f1f8e0)          top      sign-off, part    +43.3        0           +10.1       n/a         n/a    n/a
+release_1.1 (9621a82)         slice    sign-off          +109.1       0           +10.2       0           0      2,763
+release_1.1 (9621a82)         top      sign-off          +43.3        0           +10.1       0           0      6,450
 ============================  =======  ================  ===========  ==========  ==========  ==========  =====  ===========

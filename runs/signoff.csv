@@ -9,18 +9,18 @@ iotlb_slice,bench_idle_start_ns,14670
 iotlb_slice,bench_lookups_per_kcycle,3426
 iotlb_slice,bench_walker_latency_mean_cycles,40
 iotlb_slice,bench_window_cycles,10044
-iotlb_slice,cell_area_um2,2762.81
+iotlb_slice,cell_area_um2,2763.39
 iotlb_slice,core_area_um2,16053.4
 iotlb_slice,die_area_um2,17199.3
 iotlb_slice,excepted_endpoints,0
 iotlb_slice,exceptions,2
-iotlb_slice,hold_slack_ns,0.00951
+iotlb_slice,hold_slack_ns,0.010153
 iotlb_slice,period_ns,1.111
-iotlb_slice,power_mw,23.0645
-iotlb_slice,setup_slack_ns,0.109099
+iotlb_slice,power_mw,23.0647
+iotlb_slice,setup_slack_ns,0.109104
 iotlb_slice,synth_cells,15193
 iotlb_slice,timed_endpoints,16308
-iotlb_slice,wire_length_um,149980
+iotlb_slice,wire_length_um,149984
 iotlb_top,bench_churn_interval_cycles,128
 iotlb_top,bench_flushing_percent,100
 iotlb_top,bench_full_end_ns,13898
@@ -31,16 +31,16 @@ iotlb_top,bench_idle_start_ns,14670
 iotlb_top,bench_lookups_per_kcycle,3426
 iotlb_top,bench_walker_latency_mean_cycles,40
 iotlb_top,bench_window_cycles,10044
-iotlb_top,cell_area_um2,6417.66
+iotlb_top,cell_area_um2,6449.99
 iotlb_top,core_area_um2,37456
 iotlb_top,die_area_um2,182790
 iotlb_top,excepted_endpoints,1040
 iotlb_top,exceptions,17
-iotlb_top,hold_slack_ns,0.006029
+iotlb_top,hold_slack_ns,0.01006
 iotlb_top,max_delays_ns,1.1
 iotlb_top,period_ns,1.111
-iotlb_top,power_mw,196.624
-iotlb_top,setup_slack_ns,0.037695
-iotlb_top,synth_cells,28266
+iotlb_top,power_mw,196.586
+iotlb_top,setup_slack_ns,0.043296
+iotlb_top,synth_cells,27820
 iotlb_top,timed_endpoints,33090
-iotlb_top,wire_length_um,867971
+iotlb_top,wire_length_um,860444
