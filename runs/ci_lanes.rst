@@ -129,3 +129,7 @@ DRC of the top ran on eight cores. All 18 checks passed in 1,141 s (19 minutes 1
 
 Every lane took longer than in the trial of d33073e because of the DRC beside it, and the run
 stayed within the 20-minute aim.
+
+Commit 3d1add2, with the release 1.1 records and documents, was tried the same way on an idle
+machine. All 18 checks passed in 1,058 s (17 minutes 38 seconds). The top's mutant draw set the
+time at 1,049 s, and lane 5 took 1,011 s (top early sign-off 654 s, top floorplan faults 140 s).

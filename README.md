@@ -96,7 +96,7 @@ Closed:
 - The bench tests every compare group of every miss entry against a range
   that starts while its install is queued (`runs/bench_mutants.rst`, fourth
   round).
-- CI passes in under 20 minutes in a fresh clone, with 18 checks in five
+- CI passes in under 18 minutes in a fresh clone, with 18 checks in five
   lanes (`runs/ci_lanes.rst`).
 
 Open:
