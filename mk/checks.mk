@@ -6,7 +6,7 @@ OPENROAD := openroad -no_splash -exit
 
 # The latest layout of a level is sign-off's export once a full run exists, and the flow's
 # last stage before that. Either can be named on the command line.
-latest_layout = $(firstword $(wildcard $(BUILD)/signoff/$(1)/layout/final.$(2)) \
+latest_layout = $(firstword $(wildcard $(BUILD)/signoff/$(1)$(GRADE_SUFFIX)/layout/final.$(2)) \
   $(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*.$(2)))) $(BUILD)/$(1)/no-layout.$(2))
 SLICE_LAYOUT_DEF ?= $(call latest_layout,iotlb_slice,def)
 TOP_LAYOUT_DEF ?= $(call latest_layout,iotlb_top,def)
@@ -65,8 +65,8 @@ STA = sta -no_splash -threads $(FLAT_THREADS) -exit
 FLAT_THREADS ?= 2
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
-SLICE_SIGNOFF_OUT := $(BUILD)/signoff/iotlb_slice
-TOP_SIGNOFF_OUT := $(BUILD)/signoff/iotlb_top
+SLICE_SIGNOFF_OUT := $(BUILD)/signoff/$(SLICE_CONFIG)
+TOP_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP_CONFIG)
 FLAT_FINAL := $(SLICE_SIGNOFF_OUT)/layout/final.v $(TOP_SIGNOFF_OUT)/layout/final.v \
   $(foreach corner,$(FLAT_CORNERS),$(SLICE_SIGNOFF_OUT)/parasitics/$(corner).spef $(TOP_SIGNOFF_OUT)/parasitics/$(corner).spef)
 
@@ -79,7 +79,7 @@ define flat_sessions
 	  echo "$(1): session $$mode $$corner started, log in $(6)/$$mode.$$corner.log"; \
 	  rm -f $(6)/$$mode.$$corner.status; \
 	  libs="$(KIT_LIBS_SS)"; [ $$corner = FF ] && libs="$(KIT_LIBS_FF)"; \
-	  ( FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/iotlb_top.$$mode.sdc \
+	  ( FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=constraints/$(TOP_CONFIG).$$mode.sdc \
 	    FLAT_SLICE_NETLIST=$(3) FLAT_TOP_NETLIST=$(4) FLAT_REPORT=$(6)/$$mode.$$corner.paths.rpt \
 	    FLAT_TOP_SPEF=$(if $(5),$(TOP_SIGNOFF_OUT)/parasitics/$$corner.spef) \
 	    FLAT_SLICE_SPEF=$(if $(5),$(SLICE_SIGNOFF_OUT)/parasitics/$$corner.spef) \
@@ -122,7 +122,7 @@ POWER_SPEF_SWITCH = $(wildcard $(TOP_SIGNOFF_OUT)/parasitics/TT.spef)
 check-idle-power:
 	@echo "check_idle_power: netlists $(TOP_NETLIST) $(SLICE_NETLIST)$(if $(POWER_SPEF_SWITCH),, without parasitics, an estimate)"
 	$(call run_check,check_idle_power,POWER_LIBS="$(KIT_LIBS_TT)" POWER_SLICE_NETLIST=$(SLICE_NETLIST) \
-	  POWER_TOP_NETLIST=$(TOP_NETLIST) POWER_SDC=constraints/iotlb_top.func.sdc POWER_MACRO=fakeram_256x64 \
+	  POWER_TOP_NETLIST=$(TOP_NETLIST) POWER_SDC=$(TOP_SDC) POWER_MACRO=fakeram_256x64 \
 	  POWER_TOP_SPEF=$(if $(POWER_SPEF_SWITCH),$(TOP_SIGNOFF_OUT)/parasitics/TT.spef) \
 	  POWER_SLICE_SPEF=$(if $(POWER_SPEF_SWITCH),$(SLICE_SIGNOFF_OUT)/parasitics/TT.spef) \
 	  $(PYTHON) scripts/check_idle_power.py --out $(CHECKS_DIR)/idle_power \
@@ -154,7 +154,7 @@ check_bump_current = $(PYTHON) scripts/check_bump_current.py --config $(1) --ir 
 
 .PHONY: check-bump-current
 check-bump-current:
-	$(call run_check,check_bump_current,$(call check_bump_current,signoff/$(TOP).toml,$(TOP_SIGNOFF_OUT)/ir,\
+	$(call run_check,check_bump_current,$(call check_bump_current,$(BUMP_SOURCES),$(TOP_SIGNOFF_OUT)/ir,\
 	  $(TOP_SIGNOFF_OUT)/report.json,$(CHECKS_DIR)/bump_current.txt))
 
 # Hit latency and lookup rate of the bench's own runs against the reference model
@@ -185,7 +185,7 @@ check-model-figures-fails:
 
 OWN_CHECKS := sim check-model-figures check-reset-xstate check-reset-xstate-netlist check-vt-share check-utilization check-channels \
   check-flat-timing check-clock-tree check-idle-power check-scan-shift check-ir-sum check-bump-current \
-  check-top-floorplan check-top-floorplan-routed check-top-floorplan-fails
+  check-bump-sources check-top-floorplan check-top-floorplan-routed check-top-floorplan-fails
 
 # Run every check, even after one fails, and fail at the end.
 .PHONY: own-checks
@@ -249,25 +249,27 @@ own-checks-faults:
 	@echo "own-checks-faults: PASS every check failed on its bad input"
 
 # Ten worst setup and hold ends of each level, mode and corner, on sign-off's layout and extraction.
-# A report for the sign-off record, not a check.
+# A report for the sign-off record, not a check. WORST_SIGNOFF and WORST_SUFFIX may name the
+# sign-off folders of another build, such as an earlier release's.
 WORST_DIR := $(CHECKS_DIR)/worst_paths
 WORST_LEVELS ?= iotlb_slice iotlb_top
 WORST_SIGNOFF ?= $(BUILD)/signoff
+WORST_SUFFIX ?= $(GRADE_SUFFIX)
 worst_libs = $(if $(filter iotlb_top,$(1)),$(TOP_LIBS_$(2)),$(KIT_LIBS_$(2)))
+worst_sdc = $(if $(filter iotlb_top,$(1)),$(if $(filter func,$(2)),$(TOP_SDC),$(TOP_SHIFT_SDC)),$(if $(filter func,$(2)),$(SLICE_SDC),$(SLICE_SHIFT_SDC)))
+worst_out = $(WORST_SIGNOFF)/$(1)$(WORST_SUFFIX)
+
+# $(call worst_session,LEVEL,MODE,CORNER)
+define worst_session
+	@REPORT_ODB=$(call worst_out,$(1))/layout/final.odb REPORT_LIBS="$(call worst_libs,$(1),$(3))" \
+	  REPORT_SPEF=$(call worst_out,$(1))/parasitics/$(3).spef REPORT_MODE=$(2) REPORT_SDC=$(call worst_sdc,$(1),$(2)) \
+	  REPORT_OUT=$(WORST_DIR)/$(1).$(2).$(3).rpt $(OPENROAD) -threads 1 scripts/report_worst_paths.tcl \
+	  > $(WORST_DIR)/$(1).$(2).$(3).log 2>&1 || { tail -5 $(WORST_DIR)/$(1).$(2).$(3).log; exit 1; }
+	@echo "worst paths: $(1) $(2) $(3) in $(WORST_DIR)/$(1).$(2).$(3).rpt"
+
+endef
 
 .PHONY: worst-paths
 worst-paths:
 	@mkdir -p $(WORST_DIR)
-	@for level in $(WORST_LEVELS); do for mode in func shift; do for corner in SS TT FF; do \
-	  out=$(WORST_SIGNOFF)/$$level; \
-	  case $$level.$$corner in \
-	    iotlb_slice.SS) libs="$(call worst_libs,iotlb_slice,SS)";; iotlb_slice.TT) libs="$(call worst_libs,iotlb_slice,TT)";; \
-	    iotlb_slice.FF) libs="$(call worst_libs,iotlb_slice,FF)";; iotlb_top.SS) libs="$(call worst_libs,iotlb_top,SS)";; \
-	    iotlb_top.TT) libs="$(call worst_libs,iotlb_top,TT)";; iotlb_top.FF) libs="$(call worst_libs,iotlb_top,FF)";; \
-	  esac; \
-	  REPORT_ODB=$$out/layout/final.odb REPORT_LIBS="$$libs" REPORT_SPEF=$$out/parasitics/$$corner.spef REPORT_MODE=$$mode \
-	    REPORT_SDC=constraints/$$level.$$mode.sdc REPORT_OUT=$(WORST_DIR)/$$level.$$mode.$$corner.rpt \
-	    $(OPENROAD) -threads 1 scripts/report_worst_paths.tcl > $(WORST_DIR)/$$level.$$mode.$$corner.log 2>&1 \
-	    || { tail -5 $(WORST_DIR)/$$level.$$mode.$$corner.log; exit 1; }; \
-	  echo "worst paths: $$level $$mode $$corner in $(WORST_DIR)/$$level.$$mode.$$corner.rpt"; \
-	done; done; done
+	$(foreach level,$(WORST_LEVELS),$(foreach mode,func shift,$(foreach corner,SS TT FF,$(call worst_session,$(level),$(mode),$(corner)))))

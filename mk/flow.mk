@@ -3,7 +3,7 @@
 THREADS := 4
 comma := ,
 KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
-PLATFORM_DIR := $(BUILD)/platform/asap7
+PLATFORM_DIR := $(BUILD_ROOT)/platform/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 # Stages hand their routed wires to OpenROAD's extractor, the one that sign-off runs, since the
@@ -24,10 +24,10 @@ $(1): $(2) FORCE
 endef
 
 # platform copy without the withdrawn SRAM shape
-SETUP_DONE := $(BUILD)/platform/asap7.done
-$(eval $(call content_stamp,$(BUILD)/platform/setup.md5,scripts/setup_platform.sh))
+SETUP_DONE := $(BUILD_ROOT)/platform/asap7.done
+$(eval $(call content_stamp,$(BUILD_ROOT)/platform/setup.md5,scripts/setup_platform.sh))
 
-$(SETUP_DONE): $(BUILD)/platform/setup.md5
+$(SETUP_DONE): $(BUILD_ROOT)/platform/setup.md5
 	scripts/setup_platform.sh $(KIT_SOURCE) $(PLATFORM_DIR)
 	touch $@
 
@@ -57,7 +57,10 @@ $(BUILD)/iotlb_slice/%: KIT_LEFS := $(KIT_LEFS)
 SLICE := iotlb_slice
 SLICE_DIR := $(BUILD)/$(SLICE)
 SLICE_FLOW := flow/$(SLICE)
-SLICE_SDC := constraints/$(SLICE).func.sdc
+SLICE_CONFIG := $(SLICE)$(GRADE_SUFFIX)
+SLICE_SDC := constraints/$(SLICE_CONFIG).func.sdc
+# Scan shift runs at 100 MHz in both grades, so they share the slice's shift constraints.
+SLICE_SHIFT_SDC := constraints/$(SLICE).shift.sdc
 SLICE_RTL := rtl/iotlb_pkg.sv rtl/iotlb_slice.sv rtl/iotlb_slice_in.sv rtl/iotlb_slice_pipe.sv \
   rtl/iotlb_slice_state.sv rtl/iotlb_missq.sv rtl/iotlb_sweep.sv rtl/iotlb_range_match.sv \
   rtl/iotlb_sram_256x64.sv rtl/iotlb_clock_gate.sv
@@ -93,12 +96,12 @@ $(eval $(call layout_stage,$(SLICE_DIR),4_place,$(SLICE_FLOW)/place.tcl,$(SLICE_
 $(eval $(call layout_stage,$(SLICE_DIR),5_cts,$(SLICE_FLOW)/cts.tcl,$(SLICE_DIR)/4_place.odb,$(SLICE_COMMON) $(KIT_LIBS_FF)))
 $(eval $(call layout_stage,$(SLICE_DIR),6_route,$(SLICE_FLOW)/route.tcl,$(SLICE_DIR)/5_cts.odb,$(SLICE_COMMON) $(KIT_LIBS_FF)))
 $(eval $(call layout_stage,$(SLICE_DIR),7_eco,$(SLICE_FLOW)/eco.tcl,$(SLICE_DIR)/6_route.odb, \
-  $(SLICE_COMMON) flow/eco.tcl constraints/$(SLICE).shift.sdc $(KIT_LIBS_FF)))
+  $(SLICE_COMMON) flow/eco.tcl $(SLICE_SHIFT_SDC) $(KIT_LIBS_FF)))
 
 # the tree, routing and change stages repair hold at the fast corner too, and the change stage
 # times the shift mode as well
 $(SLICE_DIR)/5_cts.odb $(SLICE_DIR)/6_route.odb $(SLICE_DIR)/7_eco.odb: private export KIT_LIBS_FAST := $(KIT_LIBS_FF)
-$(SLICE_DIR)/7_eco.odb: private export SHIFT_SDC := constraints/$(SLICE).shift.sdc
+$(SLICE_DIR)/7_eco.odb: private export SHIFT_SDC := $(SLICE_SHIFT_SDC)
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-eco
 slice-synth: $(SLICE_DIR)/synth.v
@@ -133,8 +136,8 @@ $(SLICE_HANDOFF_VIEWS): STAGE_INPUT := $(SLICE_DIR)/7_eco.odb
 $(SLICE_HANDOFF_VIEWS): KIT_LIBS := $(KIT_LIBS_SS)
 $(SLICE_HANDOFF_VIEWS): SDC := $(SLICE_SDC)
 $(SLICE_HANDOFF_VIEWS): export KIT_LIBS_FAST :=
-$(SLICE_DIR)/views/$(SLICE).shift.sdc: constraints/$(SLICE).shift.sdc
-$(SLICE_DIR)/views/$(SLICE).shift.sdc: SDC := constraints/$(SLICE).shift.sdc
+$(SLICE_DIR)/views/$(SLICE).shift.sdc: $(SLICE_SHIFT_SDC)
+$(SLICE_DIR)/views/$(SLICE).shift.sdc: SDC := $(SLICE_SHIFT_SDC)
 $(SLICE_DIR)/views/$(SLICE).func.sdc: $(SLICE_SDC)
 
 $(SLICE_HANDOFF_VIEWS):
@@ -175,7 +178,7 @@ $(SLICE_DIR)/equivalence/result.txt: EQ_IGNORED := TAPCELL_ASAP7_75t_R
 slice-equivalence: $(SLICE_DIR)/equivalence/result.txt
 
 # floorplan and scan targets on the placed slice
-CHECK_FLOORPLAN = (KIT_LEFS="$(KIT_LEFS)" SETTINGS=$(1) PLACED_DEF=$(2) LIMITS=signoff/$(SLICE).limits.toml \
+CHECK_FLOORPLAN = (KIT_LEFS="$(KIT_LEFS)" SETTINGS=$(1) PLACED_DEF=$(2) LIMITS=signoff/$(SLICE_CONFIG).limits.toml \
   openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | grep -E "^check:|Error"; exit $${PIPESTATUS[0]})
 
 .PHONY: check-floorplan
@@ -203,7 +206,7 @@ check-floorplan-fails: $(SLICE_DIR)/4_place.odb
 ci-flow: $(SLICE_DIR)/3_global_place.odb
 
 slice-early: $(SLICE_DIR)/4_place.odb
-	@signoff run signoff/$(SLICE).toml --early $(SLICE_DIR)/4_place.def --out $(BUILD)/signoff/$(SLICE).early -j $(THREADS)
+	@signoff run signoff/$(SLICE_CONFIG).toml --early $(SLICE_DIR)/4_place.def --out $(BUILD)/signoff/$(SLICE_CONFIG).early -j $(THREADS)
 
 .PHONY: slice-clean
 slice-clean:

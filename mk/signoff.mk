@@ -7,7 +7,7 @@ SIGNOFF_FLAGS ?=
 
 # Run the whole sign-off of the routed slice; the top's levels check needs it on the same GDS and RTL.
 slice-signoff: $(SLICE_DIR)/7_eco.odb $(SLICE_DIR)/views/$(SLICE).gds
-	signoff run signoff/$(SLICE).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SLICE)
+	signoff run signoff/$(SLICE_CONFIG).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SLICE_CONFIG)
 
 # Rebuild every level to GDS, sign each off, then run the project's own checks; report every failure at the end.
 signoff:

@@ -3,7 +3,9 @@
 TOP := iotlb_top
 TOP_DIR := $(BUILD)/$(TOP)
 TOP_FLOW := flow/$(TOP)
-TOP_SDC := constraints/$(TOP).func.sdc
+TOP_CONFIG := $(TOP)$(GRADE_SUFFIX)
+TOP_SDC := constraints/$(TOP_CONFIG).func.sdc
+TOP_SHIFT_SDC := constraints/$(TOP_CONFIG).shift.sdc
 TOP_RTL := rtl/iotlb_pkg.sv rtl/iotlb_top.sv rtl/iotlb_port_in.sv rtl/iotlb_ctx.sv rtl/iotlb_req_xbar.sv \
   rtl/iotlb_rsp_xbar.sv rtl/iotlb_ptw_if.sv rtl/iotlb_inv.sv rtl/iotlb_apb.sv rtl/iotlb_cdc.sv rtl/iotlb_regs.sv \
   rtl/iotlb_reset_sync.sv rtl/iotlb_sync.sv rtl/iotlb_clock_gate.sv
@@ -48,13 +50,13 @@ $(eval $(call layout_stage,$(TOP_DIR),6_route,$(TOP_FLOW)/route.tcl,$(TOP_DIR)/5
   $(TOP_COMMON) $(TOP_SDC) $(TOP_FLOW)/tree_report.tcl))
 
 $(eval $(call layout_stage,$(TOP_DIR),7_eco,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/6_route.odb, \
-  $(TOP_COMMON) flow/eco.tcl $(TOP_SDC) constraints/$(TOP).shift.sdc $(TOP_LIBS_FF)))
+  $(TOP_COMMON) flow/eco.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_LIBS_FF)))
 
 # the tree, routing and change stages repair hold at the fast corner too, and the change stage
 # times the shift mode as well
 $(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_global_route.odb $(TOP_DIR)/6_route.odb $(TOP_DIR)/7_eco.odb: \
   private export KIT_LIBS_FAST := $(TOP_LIBS_FF)
-$(TOP_DIR)/7_eco.odb: private export SHIFT_SDC := constraints/$(TOP).shift.sdc
+$(TOP_DIR)/7_eco.odb: private export SHIFT_SDC := $(TOP_SHIFT_SDC)
 
 # Hand-off views of the routed block. Their constraints leave out the drivers, which the model
 # would count into every arc, and the block-wide derates, which the parent applies itself.
@@ -81,8 +83,8 @@ $(TOP_VIEW_DIR)/$(TOP)_TT.lib: $(SLICE_VIEW_DIR)/$(SLICE)_TT.lib
 # the constraints handed off are each mode's own in full, with the tree's port budgets
 $(TOP_VIEW_DIR)/$(TOP).func.sdc: $(TOP_SDC)
 $(TOP_VIEW_DIR)/$(TOP).func.sdc: SDC := $(TOP_SDC)
-$(TOP_VIEW_DIR)/$(TOP).shift.sdc: constraints/$(TOP).shift.sdc
-$(TOP_VIEW_DIR)/$(TOP).shift.sdc: SDC := constraints/$(TOP).shift.sdc
+$(TOP_VIEW_DIR)/$(TOP).shift.sdc: $(TOP_SHIFT_SDC)
+$(TOP_VIEW_DIR)/$(TOP).shift.sdc: SDC := $(TOP_SHIFT_SDC)
 
 $(addprefix $(TOP_VIEW_DIR)/$(TOP),.v .lvs.v .spef .func.sdc .shift.sdc):
 	$(layout_session)
@@ -124,7 +126,7 @@ top-views: $(TOP_VIEWS) $(TOP_VIEW_DIR)/$(TOP).gds
 # constraints and taps of the placed top against the specification's limits; sign-off times
 # every corner, so the slice's view of each corner is made first
 top-early: $(TOP_DIR)/3_place.odb $(foreach corner,SS FF TT,$(SLICE_VIEW_DIR)/$(SLICE)_$(corner).lib)
-	signoff run signoff/$(TOP).toml --early $(TOP_DIR)/3_place.def
+	signoff run signoff/$(TOP_CONFIG).toml --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff/$(TOP_CONFIG).early
 
 # floorplan and scan targets on the placed top, from the specification's figures
 TOP_FLOORPLAN_DEF ?= $(TOP_DIR)/3_place.def
@@ -189,13 +191,13 @@ check-top-floorplan-fails: $(TOP_DIR)/3_place.odb
 
 # Full sign-off of the routed top at every corner. It needs the slice's own run on the same GDS and RTL.
 top-signoff: $(TOP_DIR)/7_eco.odb $(TOP_VIEW_DIR)/$(TOP).gds $(foreach corner,SS FF TT,$(SLICE_VIEW_DIR)/$(SLICE)_$(corner).lib)
-	signoff run signoff/$(TOP).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)
+	signoff run signoff/$(TOP_CONFIG).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP_CONFIG)
 
 # Cells of the top by class at every stage, and the hold slack that its hold buffers leave. The
 # slack is read on sign-off's own parasitics of the routed top, so a sign-off run comes first.
 TOP_STAGES := 1_floorplan 2_scan 3_place 4_cts 5_global_route 6_route 7_eco
 TOP_CLASS_DIR := $(TOP_DIR)/classes
-TOP_SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics
+TOP_SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP_CONFIG)/parasitics
 
 .PHONY: top-cell-classes top-hold-slack
 top-cell-classes: $(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb)
@@ -210,7 +212,7 @@ top-cell-classes: $(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb)
 # $(call hold_run,CORNER,MODE)
 define hold_run
 	@HOLD_RUN=$(2).$(1) HOLD_TABLE=$(TOP_CLASS_DIR)/$(2).$(1).txt HOLD_DB=$(TOP_DIR)/7_eco.odb \
-	  HOLD_LIBS="$(TOP_LIBS_$(1))" HOLD_SPEF=$(TOP_SIGNOFF_SPEF)/$(1).spef HOLD_SDC=constraints/$(TOP).$(2).sdc \
+	  HOLD_LIBS="$(TOP_LIBS_$(1))" HOLD_SPEF=$(TOP_SIGNOFF_SPEF)/$(1).spef HOLD_SDC=constraints/$(TOP_CONFIG).$(2).sdc \
 	  $(LAYOUT) -threads 2 -no_splash -exit scripts/top_hold_slack.tcl > $(TOP_CLASS_DIR)/$(2).$(1).log 2>&1 \
 	  || { tail $(TOP_CLASS_DIR)/$(2).$(1).log; exit 1; }
 	@grep "^top_hold_slack: .* setup" $(TOP_CLASS_DIR)/$(2).$(1).log
@@ -222,3 +224,34 @@ top-hold-slack: top-cell-classes $(TOP_SIGNOFF_SPEF)/SS.spef $(TOP_SIGNOFF_SPEF)
 	@HOLD_CLASSES=$(TOP_CLASS_DIR)/7_eco.classes HOLD_REMOVABLE=$(TOP_CLASS_DIR)/removable.txt \
 	  HOLD_TABLES="$(foreach run,func.SS func.FF shift.SS shift.FF,$(TOP_CLASS_DIR)/$(run).txt)" \
 	  $(LAYOUT) -threads 1 -no_splash -exit scripts/top_hold_removal.tcl | grep "^top_hold_removal:"
+
+# Bump points of both grades' top configurations, written from the grid's bump settings and the die.
+# The check writes them again and fails where the committed list differs, and must fail on settings
+# whose bumps lie 5 um off.
+BUMP_SOURCES := signoff/iotlb_top.bumps.toml
+BUMP_DIE_DEF := $(TOP_DIR)/1_floorplan.def
+BUMP_FAULTS := $(BUILD)/checks/faults/bump_sources
+write_bump_sources = $(PYTHON) scripts/bump_sources.py --settings $(1) --def $(BUMP_DIE_DEF) --out $(2)
+define compare_bump_sources
+$(call write_bump_sources,$(1),$(2)) && if cmp -s $(2) $(BUMP_SOURCES); then \
+  echo "bump_sources: PASS $(BUMP_SOURCES) holds the bumps of $(1)"; else diff $(BUMP_SOURCES) $(2) | sed -n 2,3p; \
+  echo "bump_sources: FAIL $(BUMP_SOURCES) differs from the bumps of $(1)"; exit 1; fi
+endef
+
+.PHONY: bump-sources check-bump-sources check-bump-sources-fails
+bump-sources: $(TOP_DIR)/1_floorplan.odb
+	@$(call write_bump_sources,$(TOP_FLOW)/settings.tcl,$(BUMP_SOURCES))
+
+check-bump-sources: $(TOP_DIR)/1_floorplan.odb
+	@mkdir -p $(BUILD)/checks
+	@$(call compare_bump_sources,$(TOP_FLOW)/settings.tcl,$(BUILD)/checks/bump_sources.toml)
+
+check-bump-sources-fails: $(TOP_DIR)/1_floorplan.odb
+	@mkdir -p $(BUMP_FAULTS)
+	@sed "s/^set bump_origin {14.0 19.0}$$/set bump_origin {19.0 19.0}/" $(TOP_FLOW)/settings.tcl > $(BUMP_FAULTS)/settings.tcl
+	@! cmp -s $(TOP_FLOW)/settings.tcl $(BUMP_FAULTS)/settings.tcl \
+	  || { echo "check-bump-sources-fails: FAIL the bump origin was not found to move"; exit 1; }
+	@if ( $(call compare_bump_sources,$(BUMP_FAULTS)/settings.tcl,$(BUMP_FAULTS)/bumps.toml) ) > $(BUMP_FAULTS)/check.log 2>&1; then \
+	  cat $(BUMP_FAULTS)/check.log; echo "check-bump-sources-fails: FAIL the moved bumps passed"; exit 1; fi
+	@grep FAIL $(BUMP_FAULTS)/check.log
+	@echo "check-bump-sources-fails: the moved bumps failed"

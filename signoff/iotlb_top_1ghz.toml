@@ -1,0 +1,34 @@
+# Auckland-IOTLB top level, 1 GHz grade
+include = ["signoff/iotlb_top_1ghz.limits.toml", "signoff/iotlb_top.shared.toml", "signoff/iotlb_top.bumps.toml"]
+design = "designs/iotlb_top_1ghz.json"
+
+[vars]
+slice = "build/1ghz/iotlb_slice/views"
+
+[files]
+synth = "build/1ghz/iotlb_top/synth.v"
+def = "build/1ghz/iotlb_top/7_eco.def"
+gds = "build/1ghz/iotlb_top/views/iotlb_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/iotlb_top_1ghz.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/iotlb_top_1ghz.shift.sdc"]
+
+# hardened slice, eight copies
+[[macro]]
+name = "iotlb_slice"
+lef = "$slice/iotlb_slice.lef"
+gds = "$slice/iotlb_slice.gds"
+lib = { slow = "$slice/iotlb_slice_SS.lib", typical = "$slice/iotlb_slice_TT.lib", fast = "$slice/iotlb_slice_FF.lib" }
+# the slice's own run of this grade
+report = "build/1ghz/signoff/iotlb_slice_1ghz/report.json"
+
+# Power and drop are taken over the workload's full-load window, which the bench prints. The bump
+# points stand in signoff/iotlb_top.bumps.toml, which make bump-sources writes from the grid's settings.
+[power]
+from_ns = "full_start_ns"
+to_ns = "full_end_ns"
