@@ -273,3 +273,40 @@ endef
 worst-paths:
 	@mkdir -p $(WORST_DIR)
 	$(foreach level,$(WORST_LEVELS),$(foreach mode,func shift,$(foreach corner,SS TT FF,$(call worst_session,$(level),$(mode),$(corner)))))
+
+# Spine timing at the slice pins of the routed top at the slow corner, from which the slice's port
+# budgets are derived. A report for the specification, not a check. SPINE_SIGNOFF may name
+# another build's sign-off folder of the top.
+SPINE_SIGNOFF ?= $(TOP_SIGNOFF_OUT)
+
+.PHONY: spine-budgets
+spine-budgets:
+	@mkdir -p $(CHECKS_DIR)
+	@BUDGET_ODB=$(SPINE_SIGNOFF)/layout/final.odb BUDGET_LIBS="$(TOP_LIBS_SS)" BUDGET_SPEF=$(SPINE_SIGNOFF)/parasitics/SS.spef \
+	  BUDGET_SDC=$(TOP_SDC) BUDGET_OUT=$(CHECKS_DIR)/spine_budgets.txt $(OPENROAD) -threads 2 scripts/report_spine_budgets.tcl \
+	  > $(CHECKS_DIR)/spine_budgets.log 2>&1 || { tail -5 $(CHECKS_DIR)/spine_budgets.log; exit 1; }
+	@grep "^spine_budgets:" $(CHECKS_DIR)/spine_budgets.log
+
+# Every failing setup end of each level and of the whole block flat, in the functional mode at the
+# slow corner, sorted by cause. A report for the run records, not a check. It reads sign-off's
+# layouts, or with FAILING_FLOW=1 the change stage's own database, netlist and extraction, which
+# only the router reads.
+FAILING_DIR := $(CHECKS_DIR)/failing_ends
+failing_odb = $(if $(FAILING_FLOW),$(BUILD)/$(1)/7_eco.odb,$(call worst_out,$(1))/layout/final.odb)
+failing_netlist = $(if $(FAILING_FLOW),$(BUILD)/$(1)/7_eco.v,$(call worst_out,$(1))/layout/final.v)
+failing_spef = $(if $(FAILING_FLOW),$(BUILD)/$(1)/7_eco.spef,$(call worst_out,$(1))/parasitics/SS.spef)
+
+.PHONY: failing-ends
+failing-ends:
+	@mkdir -p $(FAILING_DIR)
+	@$(foreach level,iotlb_slice iotlb_top,REPORT_ODB=$(call failing_odb,$(level)) \
+	  REPORT_LIBS="$(call worst_libs,$(level),SS)" REPORT_SPEF=$(call failing_spef,$(level)) \
+	  REPORT_SDC=$(call worst_sdc,$(level),func) REPORT_OUT=$(FAILING_DIR)/$(level).txt \
+	  $(if $(FAILING_FLOW),$(LAYOUT) -no_splash -exit,$(OPENROAD)) -threads 2 scripts/report_failing_ends.tcl \
+	  > $(FAILING_DIR)/$(level).log 2>&1 & ) \
+	FLAT_MODE=func FLAT_CORNER=SS FLAT_LIBS="$(KIT_LIBS_SS)" FLAT_SDC=$(TOP_SDC) \
+	  FLAT_SLICE_NETLIST=$(call failing_netlist,iotlb_slice) FLAT_TOP_NETLIST=$(call failing_netlist,iotlb_top) \
+	  FLAT_TOP_SPEF=$(call failing_spef,iotlb_top) FLAT_SLICE_SPEF=$(call failing_spef,iotlb_slice) \
+	  REPORT_OUT=$(FAILING_DIR)/flat.txt $(STA) scripts/report_failing_ends.tcl > $(FAILING_DIR)/flat.log 2>&1; wait
+	@for part in iotlb_slice iotlb_top flat; do echo "failing ends: $$part"; \
+	  grep "^failing_ends: [0-9a-z_]* *[0-9]" $(FAILING_DIR)/$$part.log || { tail -3 $(FAILING_DIR)/$$part.log; exit 1; }; done

@@ -30,7 +30,8 @@ top_jobs="${CI_TOP_JOBS:-6}"
 slice_jobs="${CI_SLICE_JOBS:-4}"
 bench_jobs="${CI_BENCH_JOBS:-2}"
 checks=(top-bench top-mutants slice-bench slice-mutants model-selftest bench-watch model-figures model-figures-faults handoff-figures-faults slice-flow slice-equivalence
-  slice-floorplan slice-floorplan-faults setup-faults slice-early top-early top-floorplan top-floorplan-faults)
+  slice-floorplan slice-floorplan-faults setup-faults slice-early top-early top-floorplan top-floorplan-faults
+  slice-early-1ghz top-early-1ghz bump-sources bump-sources-faults)
 
 # lanes 1 and 2: the top's mutants, and beside them its sources, bench and coverage
 (
@@ -60,7 +61,8 @@ checks=(top-bench top-mutants slice-bench slice-mutants model-selftest bench-wat
 ) &
 
 # lane 5: the slice through global placement and its proof, every level's constraints, then the
-# placed top's floorplan and chains
+# placed top's floorplan, chains and bump points. The 1 GHz grade's early checks read the same
+# placed layouts and slice views, beside the top's checks.
 (
   run_check slice-flow make ci-flow
   run_check slice-equivalence make slice-equivalence
@@ -68,9 +70,14 @@ checks=(top-bench top-mutants slice-bench slice-mutants model-selftest bench-wat
   run_check slice-floorplan-faults make check-floorplan-fails
   run_check setup-faults make setup-fails
   run_check slice-early make slice-early
+  run_check slice-early-1ghz make ci-early-1ghz-slice &
   run_check top-early make top-early
+  run_check top-early-1ghz make ci-early-1ghz-top &
   run_check top-floorplan make check-top-floorplan
   run_check top-floorplan-faults make check-top-floorplan-fails
+  run_check bump-sources make check-bump-sources
+  run_check bump-sources-faults make check-bump-sources-fails
+  wait
 ) &
 
 wait
