@@ -276,16 +276,19 @@ worst-paths:
 
 # Spine timing at the slice pins of the routed top at the slow corner, from which the slice's port
 # budgets are derived. A report for the specification, not a check. SPINE_SIGNOFF may name
-# another build's sign-off folder of the top.
+# another build's sign-off folder of the top, and SPINE_FLOW=1 reads the change stage's database.
 SPINE_SIGNOFF ?= $(TOP_SIGNOFF_OUT)
+spine_odb = $(if $(SPINE_FLOW),$(TOP_DIR)/7_eco.odb,$(SPINE_SIGNOFF)/layout/final.odb)
+spine_spef = $(if $(SPINE_FLOW),$(TOP_DIR)/7_eco.spef,$(SPINE_SIGNOFF)/parasitics/SS.spef)
 
 .PHONY: spine-budgets
 spine-budgets:
 	@mkdir -p $(CHECKS_DIR)
-	@BUDGET_ODB=$(SPINE_SIGNOFF)/layout/final.odb BUDGET_LIBS="$(TOP_LIBS_SS)" BUDGET_SPEF=$(SPINE_SIGNOFF)/parasitics/SS.spef \
-	  BUDGET_SDC=$(TOP_SDC) BUDGET_OUT=$(CHECKS_DIR)/spine_budgets.txt $(OPENROAD) -threads 2 scripts/report_spine_budgets.tcl \
-	  > $(CHECKS_DIR)/spine_budgets.log 2>&1 || { tail -5 $(CHECKS_DIR)/spine_budgets.log; exit 1; }
+	@BUDGET_ODB=$(spine_odb) BUDGET_LIBS="$(TOP_LIBS_SS)" BUDGET_SPEF=$(spine_spef) BUDGET_SDC=$(TOP_SDC) \
+	  BUDGET_OUT=$(CHECKS_DIR)/spine_budgets.txt $(if $(SPINE_FLOW),$(LAYOUT) -no_splash -exit,$(OPENROAD)) -threads 2 \
+	  scripts/report_spine_budgets.tcl > $(CHECKS_DIR)/spine_budgets.log 2>&1 || { tail -5 $(CHECKS_DIR)/spine_budgets.log; exit 1; }
 	@grep "^spine_budgets:" $(CHECKS_DIR)/spine_budgets.log
+	@cat $(CHECKS_DIR)/spine_budgets.txt
 
 # Every failing setup end of each level and of the whole block flat, in the functional mode at the
 # slow corner, sorted by cause. A report for the run records, not a check. It reads sign-off's
