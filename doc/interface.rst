@@ -605,12 +605,15 @@ between accesses.
 The counters count responses when they are delivered at a port (valid and
 ready at one edge), up to four in a cycle, and invalidations when
 ``inv_cpl_valid`` pulses. A response counts when the count enable is 1 at the
-edge where it is delivered, and a read shows it two cycles later. The
-counters are 32 bits wide and wrap. A ``CTRL`` write with bit 1 set zeroes
-them at its edge, and the responses delivered at that edge or the one before
-are not counted. The count enable does not affect ``FAULT_LOG``, and clearing
-the counters does not clear it. A ``CTRL`` write with bit 2 set wins over a
-fault delivered at the same edge. Reading a register has no side effect.
+edge where it is delivered, and a read shows it three cycles later. A read
+shows an invalidation two cycles later. The counters are 32 bits wide and
+wrap. A ``CTRL`` write with bit 1 set zeroes them at its edge, and the
+responses delivered at that edge or the one before are not counted. A read
+shows a fault in ``FAULT_LOG`` two cycles after the edge where it is
+delivered. The count enable does not affect ``FAULT_LOG``, and clearing the
+counters does not clear it. A ``CTRL`` write with bit 2 set wins over a fault
+delivered at the same edge or the one before. Reading a register has no side
+effect.
 Every register is in the core domain and takes its reset value on a core
 reset. An APB reset alone leaves every register as it was.
 

@@ -45,6 +45,10 @@ module iotlb_regs
   logic [READ_COUNT-1:0] read_select;
 
   logic                  count_enable;
+  logic [PORTS-1:0]          counted_fire;
+  logic [PORTS-1:0]          logged_fire;
+  logic [PORTS*STATUS_W-1:0] delivered_status;
+  logic [PORTS*TAG_W-1:0]    delivered_tag;
   logic [COUNT_W-1:0]    hit_events;
   logic [COUNT_W-1:0]    miss_events;
   logic [COUNT_W-1:0]    fault_events;
@@ -100,14 +104,38 @@ module iotlb_regs
     end
   end
 
+  // Register the delivered responses first, so that the ready pins end at a
+  // flop. A clear or a disabled count drops a response here, at the edge where
+  // it is delivered, as the counters did before.
+  always_ff @(posedge clk) begin
+    if (!rst_n || counter_clear || !count_enable) begin
+      counted_fire <= '0;
+    end else begin
+      counted_fire <= rsp_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || log_clear) begin
+      logged_fire <= '0;
+    end else begin
+      logged_fire <= rsp_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delivered_status <= rsp_status;
+    delivered_tag <= rsp_tag;
+  end
+
   // count responses by status
   always_comb begin
     hit_events = '0;
     miss_events = '0;
     fault_events = '0;
     for (int port = 0; port < PORTS; port++) begin
-      if (rsp_fire[port]) begin
-        case (rsp_status[port*STATUS_W +: STATUS_W])
+      if (counted_fire[port]) begin
+        case (delivered_status[port*STATUS_W +: STATUS_W])
           STATUS_HIT: hit_events = hit_events + 1'b1;
           STATUS_FILL: miss_events = miss_events + 1'b1;
           STATUS_FAULT: fault_events = fault_events + 1'b1;
@@ -118,16 +146,23 @@ module iotlb_regs
   end
 
   // Register the event counts first, so the 32-bit add starts from a flop.
+  // The count enable has already acted on the responses.
   always_ff @(posedge clk) begin
-    if (!rst_n || counter_clear || !count_enable) begin
+    if (!rst_n || counter_clear) begin
       hit_count <= '0;
       miss_count <= '0;
       fault_count <= '0;
-      invalidation_count <= 1'b0;
     end else begin
       hit_count <= hit_events;
       miss_count <= miss_events;
       fault_count <= fault_events;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || counter_clear || !count_enable) begin
+      invalidation_count <= 1'b0;
+    end else begin
       invalidation_count <= inv_cpl;
     end
   end
@@ -153,10 +188,10 @@ module iotlb_regs
     fault_port = '0;
     fault_tag = '0;
     for (int port = 0; port < PORTS; port++) begin
-      if (rsp_fire[port] && rsp_status[port*STATUS_W +: STATUS_W] == STATUS_FAULT) begin
+      if (logged_fire[port] && delivered_status[port*STATUS_W +: STATUS_W] == STATUS_FAULT) begin
         fault_seen = 1'b1;
         fault_port = PORT_W'(port);
-        fault_tag = rsp_tag[port*TAG_W +: TAG_W];
+        fault_tag = delivered_tag[port*TAG_W +: TAG_W];
       end
     end
   end

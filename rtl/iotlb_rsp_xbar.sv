@@ -47,8 +47,13 @@ module iotlb_rsp_xbar
   logic [PORTS-1:0]       port_load;
   logic [RSP_W-1:0]       port_word [PORTS];
   logic [PORTS-1:0]       head_in [SLICES];
+
+  // credits owed to each slice
+  logic [COUNT_W-1:0]     owed_base [SLICES];
+  logic [PORTS-1:0]       left_on_ready [SLICES];
   logic [COUNT_W-1:0]     credit_owed [SLICES];
-  logic [COUNT_W-1:0]     credit_total [SLICES];
+  logic [COUNT_W-1:0]     credit_early [SLICES];
+  logic [PORTS-1:0]       leaving_on_ready [SLICES];
 
   // write each arriving response into the lowest free place of its slice
   always_comb begin
@@ -113,16 +118,24 @@ module iotlb_rsp_xbar
   end
 
   // Two ports can empty places of one slice on the same edge, but the slice
-  // takes one credit per cycle, so the rest wait in a count. The ready pins
-  // enter last.
+  // takes one credit per cycle, so the rest wait in a count. A place that
+  // leaves on its port's ready is kept as a bit and added to the count a cycle
+  // later, so that the late ready pins reach only the credit pulse and these
+  // bits. The base holds all ones, for minus one, while the bits alone make up
+  // the count.
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++) begin
       for (int port = 0; port < PORTS; port++) begin
         head_in[slice][port] = |head_of[port][slice*DEPTH +: DEPTH];
+        leaving_on_ready[slice][port] = head_in[slice][port] && rsp_valid[port] && rsp_ready[port];
       end
-      credit_total[slice] = credit_owed[slice];
+      credit_owed[slice] = owed_base[slice];
       for (int port = 0; port < PORTS; port++) begin
-        credit_total[slice] = credit_total[slice] + COUNT_W'(head_in[slice][port] && port_free[port]);
+        credit_owed[slice] = credit_owed[slice] + COUNT_W'(left_on_ready[slice][port]);
+      end
+      credit_early[slice] = credit_owed[slice];
+      for (int port = 0; port < PORTS; port++) begin
+        credit_early[slice] = credit_early[slice] + COUNT_W'(head_in[slice][port] && !rsp_valid[port]);
       end
     end
   end
@@ -133,7 +146,8 @@ module iotlb_rsp_xbar
       entry_valid <= '0;
       slice_rsp_credit <= '0;
       for (int slice = 0; slice < SLICES; slice++) begin
-        credit_owed[slice] <= '0;
+        owed_base[slice] <= '0;
+        left_on_ready[slice] <= '0;
       end
       for (int port = 0; port < PORTS; port++) begin
         next_arrival[port] <= '0;
@@ -142,8 +156,13 @@ module iotlb_rsp_xbar
     end else begin
       entry_valid <= (entry_valid & ~take) | write;
       for (int slice = 0; slice < SLICES; slice++) begin
-        slice_rsp_credit[slice] <= credit_total[slice] != '0;
-        credit_owed[slice] <= (credit_total[slice] != '0) ? credit_total[slice] - COUNT_W'(1) : '0;
+        slice_rsp_credit[slice] <= credit_early[slice] != '0 || leaving_on_ready[slice] != '0;
+        left_on_ready[slice] <= leaving_on_ready[slice];
+        if (credit_early[slice] != '0) begin
+          owed_base[slice] <= credit_early[slice] - COUNT_W'(1);
+        end else begin
+          owed_base[slice] <= (leaving_on_ready[slice] != '0) ? '1 : '0;
+        end
       end
       for (int port = 0; port < PORTS; port++) begin
         next_arrival[port] <= next_arrival[port] + SEQ_W'(arrivals[port]);
