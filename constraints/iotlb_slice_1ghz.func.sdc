@@ -27,16 +27,33 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# request from the spine's grant logic
-set request_inputs [get_ports {req_valid req_data[*]}]
-set_input_delay {*}$outside -max 450 $request_inputs
-set_input_delay {*}$outside -min 20 $request_inputs
+# Budgets derived from the top's spine timing at 1 GHz: the top's part of each path at SS, as
+# measured on its routed layout, plus 5%, rounded up to 10 ps.
 
-# inputs from spine registers
-set spine_inputs [get_ports {rst_n rsp_credit walk_credit fill_valid fill_data[*] clear_req range_req range_ctx[*] range_vpn[*] range_size[*] flush_mask[*] scan_in[*]}]
-set_input_delay {*}$outside -max 200 $spine_inputs
-set_input_delay {*}$outside -min 20 $spine_inputs
+# request valid from the spine's grant logic, into the root clock gate
+set_input_delay {*}$outside -max 560 [get_ports req_valid]
+set_input_delay {*}$outside -min 20 [get_ports req_valid]
 
-# outputs to spine registers
-set_output_delay {*}$outside -max 300 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+# request data from the grant logic and its five-way mux
+set_input_delay {*}$outside -max 820 [get_ports {req_data[*]}]
+set_input_delay {*}$outside -min 20 [get_ports {req_data[*]}]
+
+# levels and pulses from spine registers
+set spine_levels [get_ports {rst_n rsp_credit walk_credit fill_valid clear_req range_req flush_mask[*] scan_in[*]}]
+set_input_delay {*}$outside -max 380 $spine_levels
+set_input_delay {*}$outside -min 20 $spine_levels
+
+# fill and range words from spine registers
+set spine_words [get_ports {fill_data[*] range_ctx[*] range_vpn[*] range_size[*]}]
+set_input_delay {*}$outside -max 700 $spine_words
+set_input_delay {*}$outside -min 20 $spine_words
+
+# responses to the landing buffers at the spine's centre
+set response_outputs [get_ports {rsp_valid rsp_data[*]}]
+set_output_delay {*}$outside -max 740 $response_outputs
+set_output_delay {*}$outside -min 0 $response_outputs
+
+# every other output to spine registers
+set spine_outputs [delete_from_list [all_outputs] [get_ports {rsp_valid rsp_data[*]}]]
+set_output_delay {*}$outside -max 580 $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs

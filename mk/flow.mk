@@ -59,8 +59,7 @@ SLICE_DIR := $(BUILD)/$(SLICE)
 SLICE_FLOW := flow/$(SLICE)
 SLICE_CONFIG := $(SLICE)$(GRADE_SUFFIX)
 SLICE_SDC := constraints/$(SLICE_CONFIG).func.sdc
-# Scan shift runs at 100 MHz in both grades, so they share the slice's shift constraints.
-SLICE_SHIFT_SDC := constraints/$(SLICE).shift.sdc
+SLICE_SHIFT_SDC := constraints/$(SLICE_CONFIG).shift.sdc
 SLICE_RTL := rtl/iotlb_pkg.sv rtl/iotlb_slice.sv rtl/iotlb_slice_in.sv rtl/iotlb_slice_pipe.sv \
   rtl/iotlb_slice_state.sv rtl/iotlb_missq.sv rtl/iotlb_sweep.sv rtl/iotlb_range_match.sv \
   rtl/iotlb_sram_256x64.sv rtl/iotlb_clock_gate.sv

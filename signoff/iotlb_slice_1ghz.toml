@@ -13,21 +13,29 @@ sdc = ["constraints/iotlb_slice_1ghz.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/iotlb_slice.shift.sdc"]
+sdc = ["constraints/iotlb_slice_1ghz.shift.sdc"]
 
-# Requests from the spine's grant logic, up to 350 um away
+# Budgets derived from the top's spine timing at 1 GHz (the specification's slice port budgets)
 [[timing.port]]
-name = ["req_valid", "req_data*"]
-input_ns = [0.02, 0.45]
+name = ["req_valid"]
+input_ns = [0.02, 0.56]
 
-# Inputs from spine registers opposite the pin field
 [[timing.port]]
-name = ["rst_n", "rsp_credit", "walk_credit", "fill_valid", "fill_data*", "clear_req", "range_req", "range_ctx*",
-        "range_vpn*", "range_size*", "flush_mask*", "scan_in*"]
-input_ns = [0.02, 0.2]
+name = ["req_data*"]
+input_ns = [0.02, 0.82]
 
-# Outputs from slice flops to spine registers
 [[timing.port]]
-name = ["req_credit", "rsp_valid", "rsp_data*", "walk_valid", "walk_data*", "clear_ack", "range_ack",
-        "flush_done*", "inv_done", "scan_out*"]
-output_ns = [0.0, 0.3]
+name = ["rst_n", "rsp_credit", "walk_credit", "fill_valid", "clear_req", "range_req", "flush_mask*", "scan_in*"]
+input_ns = [0.02, 0.38]
+
+[[timing.port]]
+name = ["fill_data*", "range_ctx*", "range_vpn*", "range_size*"]
+input_ns = [0.02, 0.7]
+
+[[timing.port]]
+name = ["rsp_valid", "rsp_data*"]
+output_ns = [0.0, 0.74]
+
+[[timing.port]]
+name = ["req_credit", "walk_valid", "walk_data*", "clear_ack", "range_ack", "flush_done*", "inv_done", "scan_out*"]
+output_ns = [0.0, 0.58]
