@@ -64,18 +64,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=hit_latency +seed=1",
-      "+test=workload +seed=1",
-      "+test=walks +seed=2",
-      "+test=invalidate +seed=3",
-      "+test=backpressure +seed=4",
-      "+test=apb +seed=5",
-      "+test=core_reset +seed=6",
-      "+test=apb_reset +seed=7",
-      "+test=min_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=review +seed=9",
-      "+test=random +seed=10",
-      "+test=array +seed=11"
+      "+test=hit_latency +seed=1 +period_ns=1.0",
+      "+test=workload +seed=1 +period_ns=1.0",
+      "+test=walks +seed=2 +period_ns=1.0",
+      "+test=invalidate +seed=3 +period_ns=1.0",
+      "+test=backpressure +seed=4 +period_ns=1.0",
+      "+test=apb +seed=5 +period_ns=1.0",
+      "+test=core_reset +seed=6 +period_ns=1.0",
+      "+test=apb_reset +seed=7 +period_ns=1.0",
+      "+test=min_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8 +period_ns=1.0",
+      "+test=review +seed=9 +period_ns=1.0",
+      "+test=random +seed=10 +period_ns=1.0",
+      "+test=array +seed=11 +period_ns=1.0"
     ]
   },
   "spec": "doc/specification.rst",

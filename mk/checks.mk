@@ -125,7 +125,7 @@ check-idle-power:
 	  POWER_TOP_NETLIST=$(TOP_NETLIST) POWER_SDC=$(TOP_SDC) POWER_MACRO=fakeram_256x64 \
 	  POWER_TOP_SPEF=$(if $(POWER_SPEF_SWITCH),$(TOP_SIGNOFF_OUT)/parasitics/TT.spef) \
 	  POWER_SLICE_SPEF=$(if $(POWER_SPEF_SWITCH),$(SLICE_SIGNOFF_OUT)/parasitics/TT.spef) \
-	  $(PYTHON) scripts/check_idle_power.py --out $(CHECKS_DIR)/idle_power \
+	  $(PYTHON) scripts/check_idle_power.py --out $(CHECKS_DIR)/idle_power --plusargs "+test=workload $(BENCH_PERIOD)" \
 	  --rtl-simulator "$(call simulate_four_state,iotlb_tb)" --netlist-simulator "$(call simulate_netlist,iotlb_tb)" \
 	  --activity "$(call SIMULATE_ACTIVITY,iotlb_tb.dut)" --stop "$(SIMULATE_STOP)" \
 	  --rtl "$(RESET_RTL) $(RTL_MODELS) $(BENCH_FILES)" \

@@ -10,13 +10,18 @@ HANDOFF_SOURCES := $(addprefix $(SLICE_DIR)/views/,$(filter $(SLICE)%,$(HANDOFF_
 # The top is built against the slice views in the same folder, so the set is always one layout.
 # FIGURES.rst gives the pin map by edge and layer, the supply pins and the Liberty views' clock
 # insertion delays of both levels.
-.PHONY: handoff
-handoff: $(HANDOFF_SOURCES) scripts/handoff_manifest.py scripts/handoff_figures.py
+.PHONY: handoff handoff-grade handoff-900mhz handoff-1ghz
+handoff: handoff-900mhz handoff-1ghz
+
+handoff-900mhz handoff-1ghz:
+	@$(MAKE) --no-print-directory GRADE=$(@:handoff-%=%) handoff-grade
+
+handoff-grade: $(HANDOFF_SOURCES) scripts/handoff_manifest.py scripts/handoff_figures.py
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	@cp $(HANDOFF_SOURCES) $(HANDOFF_DIR)/
 	@python3 scripts/handoff_figures.py --dir $(HANDOFF_DIR) --levels $(TOP) $(SLICE) \
 	  --commit "$$(git describe --always --dirty --abbrev=7)" --out $(HANDOFF_DIR)/FIGURES.rst
-	@python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) $(HANDOFF_FILES) FIGURES.rst
+	@python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --grade $(GRADE) $(HANDOFF_FILES) FIGURES.rst
 
 # The figures script on a small good set, then on three damaged ones: a pin off the edge, a view
 # without its longest clock-tree arc and a missing view.
@@ -56,8 +61,13 @@ handoff-figures-fails:
 # alone. Three sessions run at a time.
 HANDOFF_READ_DIR := $(BUILD)/handoff_read
 
-.PHONY: handoff-read
-handoff-read:
+.PHONY: handoff-read handoff-read-grade handoff-read-900mhz handoff-read-1ghz
+handoff-read: handoff-read-900mhz handoff-read-1ghz
+
+handoff-read-900mhz handoff-read-1ghz:
+	@$(MAKE) --no-print-directory GRADE=$(@:handoff-read-%=%) handoff-read-grade
+
+handoff-read-grade:
 	@test -f $(HANDOFF_DIR)/MANIFEST || { echo "handoff_read: FAIL no $(HANDOFF_DIR)/MANIFEST, run make handoff"; exit 1; }
 	@mkdir -p $(HANDOFF_READ_DIR)
 	@echo "handoff_read: abstracts, log in $(HANDOFF_READ_DIR)/abstracts.log"

@@ -98,7 +98,7 @@ for path in rtl + netlist:
         fail(f"missing input {path}")
 
 # find the windows from the workload on the RTL
-result = run("rtl", shlex.split(args.rtl_simulator) + rtl + [args.plusargs])
+result = run("rtl", shlex.split(args.rtl_simulator) + rtl + shlex.split(args.plusargs))
 times = windows(result.stdout, "RTL")
 print(f"{TAG}: full load {times['full_start_ns']} to {times['full_end_ns']} ns, "
       f"idle {times['idle_start_ns']} to {times['idle_end_ns']} ns")
@@ -112,7 +112,7 @@ models = cell_models.prepare(args.cell_models, netlist, out)
 saif = {window: out / f"{window}.saif" for window in ("full", "idle")}
 activity = args.activity.format(file=saif["idle"], start=1000 * times["idle_start_ns"])
 result = run("netlist_idle", shlex.split(args.netlist_simulator) + shlex.split(activity) + models + netlist
-             + [args.plusargs])
+             + shlex.split(args.plusargs))
 if windows(result.stdout, "netlist") != times:
     fail("the netlist's workload runs on other cycles than the RTL's")
 if "BENCH PASS" not in result.stdout:
@@ -122,7 +122,7 @@ if "BENCH PASS" not in result.stdout:
 activity = args.activity.format(file=saif["full"], start=1000 * times["full_start_ns"])
 stop = args.stop.format(end=1000 * times["full_end_ns"])
 run("netlist_full", shlex.split(args.netlist_simulator) + shlex.split(activity) + shlex.split(stop) + models
-    + netlist + [args.plusargs])
+    + netlist + shlex.split(args.plusargs))
 for window, path in saif.items():
     if not path.is_file() or path.stat().st_size == 0:
         fail(f"no activity written for the {window} window")

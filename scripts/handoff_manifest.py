@@ -36,6 +36,7 @@ def sha256(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
+    parser.add_argument("--grade", required=True, help="speed grade, as the core clock's frequency")
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
 
@@ -50,7 +51,7 @@ def main():
         print("handoff: FAIL missing or empty: %s" % " ".join(missing))
         return 1
 
-    lines = ["Auckland-IOTLB hand-off views", "",
+    lines = ["Auckland-IOTLB hand-off views, %s grade" % args.grade, "",
              "commit %s" % commit]
     if changes:
         lines.append("built with uncommitted changes in %d files:" % len(changes))
