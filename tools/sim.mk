@@ -2,10 +2,9 @@
 
 SIM_DIR := $(BUILD)/sim
 SIM_THREADS := 4
-SIM_PERIOD_NS := $(if $(GRADE_SUFFIX),1.0,1.111)
 
-# sources and runs, as design.json lists them
-design_list = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+# sources and runs, as the grade's design file lists them; its runs carry the grade's period
+design_list = $(shell python3 -c 'import json; d = json.load(open("$(TOP_DESIGN)")); print(" ".join($(1)))')
 SIM_RTL := $(call design_list,d["files"])
 SIM_BENCH := $(call design_list,d["bench"]["files"])
 SIM_MODELS_BENCH := $(sort $(wildcard sim/*.v sim/*.sv))
@@ -13,13 +12,13 @@ SIM_MODELS_BENCH := $(sort $(wildcard sim/*.v sim/*.sv))
 # The slice watch looks inside the design, which the sign-off bench may not, so only these runs bind it.
 SIM_WATCH := tb/iotlb_slice_watch.sv
 SIM_FILES := $(SIM_RTL) $(SIM_MODELS_BENCH) $(SIM_BENCH) $(SIM_WATCH)
-SIM_RUNS := $(shell python3 -c 'import json; [print(r.replace(" ", ",")) for r in json.load(open("design.json"))["bench"]["plusargs"]]')
+SIM_RUNS := $(shell python3 -c 'import json; [print(r.replace(" ", ",")) for r in json.load(open("$(TOP_DESIGN)"))["bench"]["plusargs"]]')
 
 VERILATOR_DIR := $(SIM_DIR)/verilator
 VERILATOR_BENCH := $(VERILATOR_DIR)/Viotlb_tb
 POPPY_DIR := $(SIM_DIR)/poppy
 
-$(SIM_DIR)/files.f: design.json tools/sim.mk
+$(SIM_DIR)/files.f: $(TOP_DESIGN) tools/sim.mk
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(SIM_FILES) > $@
 
@@ -38,7 +37,7 @@ sim-verilator: $(VERILATOR_BENCH)
 	for run in $(SIM_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); name=$$(echo $$run | tr -d '+' | tr ',' '_'); \
 	  echo "sim: $$args"; \
-	  $(VERILATOR_BENCH) $$args +period_ns=$(SIM_PERIOD_NS) > $(VERILATOR_DIR)/runs/$$name.log 2>&1; \
+	  $(VERILATOR_BENCH) $$args > $(VERILATOR_DIR)/runs/$$name.log 2>&1; \
 	  grep -E "^(FIGURE|ERROR)" $(VERILATOR_DIR)/runs/$$name.log | head -12; \
 	  grep "^slice watch:" $(VERILATOR_DIR)/runs/$$name.log; \
 	  if [ "$$(grep -v -e '^- ' -e '^slice watch:' $(VERILATOR_DIR)/runs/$$name.log | grep -v '^\s*$$' | tail -1)" = "BENCH PASS" ]; then \
@@ -60,7 +59,7 @@ sim: $(SIM_DIR)/files.f
 	  start=""; case "$$args" in *rand+reset*) start="-initreg random:$$seed";; esac; \
 	  echo "sim: $$args"; \
 	  poppy sim -f $(SIM_DIR)/files.f -Itb --top iotlb_tb --timescale 1ns/1ps --seed $${seed:-1} \
-	    --threads $(SIM_THREADS) --cache $(POPPY_DIR)/cache $$start $$args +period_ns=$(SIM_PERIOD_NS) \
+	    --threads $(SIM_THREADS) --cache $(POPPY_DIR)/cache $$start $$args \
 	    > $(POPPY_DIR)/runs/$$name.log 2>&1; status=$$?; \
 	  grep -E "^(FIGURE|ERROR|slice watch:)" $(POPPY_DIR)/runs/$$name.log | head -14; \
 	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(POPPY_DIR)/runs/$$name.log; then \
@@ -78,10 +77,10 @@ ENGINE ?= poppy
 sim-one: $(SIM_DIR)/files.f $(if $(filter verilator,$(ENGINE)),$(VERILATOR_BENCH))
 	@mkdir -p $(SIM_DIR)/one
 ifeq ($(ENGINE),verilator)
-	$(VERILATOR_BENCH) +test=$(TEST) +seed=$(SEED) $(EXTRA) +period_ns=$(SIM_PERIOD_NS) | tee $(SIM_DIR)/one/$(TEST)_$(SEED).log
+	$(VERILATOR_BENCH) +test=$(TEST) +seed=$(SEED) $(BENCH_PERIOD) $(EXTRA) | tee $(SIM_DIR)/one/$(TEST)_$(SEED).log
 else
 	poppy sim -f $(SIM_DIR)/files.f -Itb --top iotlb_tb --timescale 1ns/1ps --seed $(SEED) \
-	  --threads $(SIM_THREADS) --cache $(POPPY_DIR)/cache +test=$(TEST) +seed=$(SEED) $(EXTRA) \
-	  +period_ns=$(SIM_PERIOD_NS) | tee $(SIM_DIR)/one/$(TEST)_$(SEED).log
+	  --threads $(SIM_THREADS) --cache $(POPPY_DIR)/cache +test=$(TEST) +seed=$(SEED) $(BENCH_PERIOD) $(EXTRA) \
+	  | tee $(SIM_DIR)/one/$(TEST)_$(SEED).log
 endif
 	@grep -qx "BENCH PASS" $(SIM_DIR)/one/$(TEST)_$(SEED).log
