@@ -103,6 +103,31 @@ proc layout_figures {} {
   return [dict create cells $cells area [format %.1f $area]]
 }
 
+# Clock gates are barred from repair, so a gate whose enable falls short of the setup margin takes
+# the LVT cell of its size here, whose setup is about 16 ps shorter at SS. The footprint is the same.
+proc swap_late_gates {margin} {
+  set ends {}
+  foreach scene $::scenes {
+    foreach path_end [find_timing_paths -path_delay max -scenes $scene -slack_max $margin \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      lappend ends [get_property $path_end endpoint]
+    }
+  }
+  set gates {}
+  foreach pin $ends {
+    if {[get_property $pin lib_pin_name] eq "ENA"} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      dict set gates [$inst getName] $inst
+    }
+  }
+  dict for {name inst} $gates {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICGx\d+)_ASAP7_75t_R$} $master -> size]} continue
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+    puts "eco: clock gate $name from $master to ${size}_ASAP7_75t_L"
+  }
+}
+
 # time before
 extract_for_timing 7_eco.before
 read_mode_constraints
@@ -131,6 +156,7 @@ if {![llength $needs]} {
     repair_design
   }
   if {[lsearch -glob $needs "* setup *"] >= 0} {
+    swap_late_gates $eco_setup_margin
     repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {[lsearch -glob $needs "* hold *"] >= 0} {
