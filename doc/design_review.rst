@@ -5,8 +5,8 @@ Design review record
 The plan of Auckland-IOTLB was checked before design work against the
 requirements alone, by working concrete cases through it. The design review
 gave findings R1 to R12, and the second review of the plan gave cases S1 to
-S6.
-Each row gives the failing case, its severity, the fix now in the
+S6. The 1 GHz speed grade was checked in the same way and gave G1 to G4,
+which stand at the end. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
 their ``test=`` argument.
 
@@ -323,3 +323,65 @@ from the models, rows C1 to C9 from that reading.
        it and get its answer, or walk again. Both are correct, because the
        page table has not changed without an invalidation.
      - Murphi run ``slice_pipe``
+
+1 GHz speed grade
+=================
+
+The plan's section on the 1 GHz grade and its two limits files were checked
+once more against the worst paths of release 1.1, with the budgets computed
+again. Findings G1 to G4 came out of it, and the plan and the limits were
+then fixed. No target was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A draft scaled the port budgets with the period, to 500 and 400 ps. A
+       neighbour that takes the full 555 ps outside delay would then overrun
+       the 1,000 ps period, and the block would be signed off against
+       budgets kinder than the specification's.
+     - high
+     - The 1 GHz limits keep the outside delays of 555 and 445 ps. The paths
+       from ``trN_rsp_ready`` into the response crossbar's credit count and
+       the hit counter, which keep under 55 ps at 900 MHz, then miss, and
+       are fixed at their cause: the readies now end at flops (the
+       specification, Speed grade at 1 GHz).
+     - ``runs/grade_1ghz_baseline.rst`` (67 port-budget ends at the top);
+       ``runs/grade_1ghz_closure.rst``, steps 1 to 4; sign-off of
+       ``iotlb_top_1ghz`` with the locked budgets (``runs/release_1.2.rst``)
+   * - G2
+     - A draft took only 105 ps off each stage, shrinking the derate with
+       the period. The derates act on path delays, so every path loses the
+       full 111 ps, and the slice, which the draft left without a closure
+       step, misses by about 2 ps.
+     - high
+     - The plan states the full loss and the expected misses. The slice is
+       closed first, its budgets are derived from the top's spine timing,
+       and the top is timed again on the slice's 1 GHz views.
+     - ``runs/grade_1ghz_baseline.rst`` (slice -1.9 ps, top -67.7 ps, flat
+       -72.5 ps); ``runs/grade_1ghz_closure.rst``, steps 1 and 5; sign-off
+       of ``iotlb_slice_1ghz``
+   * - G3
+     - CI's longest lane took 1,011 s of its 1,200 s aim, 654 s of it in
+       building the placed top and the slice's views. A second chain for the
+       1 GHz grade would add about 790 s.
+     - medium
+     - The 1 GHz early checks run on the placed layouts and slice views that
+       the 900 MHz lane builds, beside that lane's other checks.
+     - ``runs/ci_lanes.rst``, trial of the release 1.2 work
+   * - G4
+     - The ``cells`` setting is twice the planned size, and sign-off's size
+       check allows 1.5 times the setting, so the bar is three times the
+       plan.
+     - low
+     - No change. All four limits files keep twice the planned size, as the
+       900 MHz limits have from the start, so both grades are held alike.
+       The README gives the synthesized and routed counts against the plan.
+     - Sign-off's size check at both levels of both grades; the README's
+       size row

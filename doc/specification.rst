@@ -1071,6 +1071,153 @@ registers, so after the clock tree this path loses that much and is the one
 to watch at the slice's ports. With ideal clocks it was placed with 364 ps
 of slack.
 
+Speed grade at 1 GHz
+====================
+
+The block is also built with its core clock at 1 GHz, as a second speed grade
+beside the 900 MHz one. Both grades have the same RTL, function, hit latency,
+lookup rate, outlines, floorplan, pins and scan chains. They differ in the
+core clock's period, in the bound on crossings and asynchronous resets and in
+the slice's port budgets. The 1 GHz grade is built with ``make GRADE=1ghz``
+in ``build/1ghz`` and signed off by ``signoff/iotlb_slice_1ghz.toml`` and
+``signoff/iotlb_top_1ghz.toml``. Every other target of the 900 MHz grade
+holds unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 900 MHz grade
+     - 1 GHz grade
+   * - ``clk`` period in ``func``
+     - 1.111 ns
+     - 1.000 ns
+   * - One stage at SS, less clock-to-Q and setup
+     - 1,111 - 35 - 50 = 1,026 ps
+     - 1,000 - 35 - 50 = 915 ps
+   * - Translation ports, outside delay and time left inside
+     - 555 ps, 521 ps less OCV
+     - 555 ps, 410 ps less OCV
+   * - Walker and invalidation links
+     - 445 ps, 631 ps less OCV
+     - 445 ps, 520 ps less OCV
+   * - APB, and every port in ``shift``
+     - 4 ns of 10 ns
+     - 4 ns of 10 ns
+   * - Bound on crossings and asynchronous resets
+     - 1.1 ns
+     - 1.0 ns
+
+The outside delays at the ports are the specification's figures and do not
+shrink with the period, so the block's own part of every port path is 111 ps
+shorter at 1 GHz. The 5% derates act on path and clock delays, which do not
+change with the period, so every path inside also loses the full 111 ps.
+
+Clocking at 1 GHz
+-----------------
+
+The tree is the same as at 900 MHz, with the same settings, and holds the
+same targets of 100 ps skew and 595 ps insertion delay across the block.
+Skew on purpose, which would have clocked the spine registers behind the
+response readies later, gained nothing in the top's tree and was left out
+(``runs/grade_1ghz_closure.rst``, step 2).
+
+Spine timing at 1 GHz
+---------------------
+
+Every stage keeps its cycle, so the hit latency stays 7 cycles of the 8
+allowed. The paths that cross the boundary between the top and a slice are
+split by the slice's port budgets, and at 1 GHz these are derived from the
+routed top's own timing rather than from estimates of its parts.
+``make GRADE=1ghz spine-budgets`` measures, on the routed top at SS, how
+long after the mean register clock each slice input arrives, and how long
+before the next edge each slice output must be there, the top's setup
+included. The budget is that figure plus 5%, rounded up to 10 ps, and the
+slice keeps the rest of the period less the 35 ps uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 16 16
+
+   * - Slice pins
+     - Feeds in the slice
+     - Top's part
+     - Budget
+     - Slice's part
+   * - ``req_valid``
+     - root clock gate
+     - 528 ps
+     - input 560 ps
+     - 405 ps
+   * - ``req_data``
+     - input register
+     - 776 ps
+     - input 820 ps
+     - 145 ps
+   * - ``rst_n``, ``rsp_credit``, ``walk_credit``, ``fill_valid``,
+       ``clear_req``, ``range_req``, ``flush_mask``, and ``scan_in`` in
+       ``func``
+     - root clock gate and control
+     - 359 ps
+     - input 380 ps
+     - 585 ps
+   * - ``fill_data``, ``range_ctx``, ``range_vpn``, ``range_size``
+     - registers
+     - 662 ps
+     - input 700 ps
+     - 265 ps
+   * - ``rsp_valid``, ``rsp_data``
+     - from output registers
+     - 697 ps
+     - output 740 ps
+     - 225 ps
+   * - Every other output, and ``scan_out`` in ``func``
+     - from output registers
+     - 544 ps
+     - output 580 ps
+     - 385 ps
+
+The minimum delays are those of the 900 MHz grade, 20 ps at inputs and 0 ps
+at outputs. The slice's part of a ``req_valid`` or ``flush_mask`` path
+looks long, but the root clock gate takes the clock about 230 ps before the
+slice's registers and has its own setup, so these are the slice's tightest
+inputs after ``req_data``.
+
+The 900 MHz grade keeps the budgets derived above from estimates of the
+spine's parts. Measured the same way on the release 1.1 layout, its top takes
+more than those budgets give it (``req_data`` 813 ps against 450 ps), and
+the block meets its period only because the slice's part of each path is
+far shorter than its budget allows. Flat timing of the whole block, which
+the project checks in both grades, covers the sum.
+
+Threshold voltages
+------------------
+
+Both grades are synthesized and laid out with RVT and LVT cells, RVT first,
+and hold no SLVT cells. SLVT would add leakage to the idle power, whose limit
+of 15% of full load leaves little room, and at 1 GHz the repair of the routed
+top took no SLVT cell where it was offered (``runs/grade_1ghz_closure.rst``,
+step 3). The paths that layout could not close were closed in the RTL.
+
+RTL changes for the grade
+-------------------------
+
+Two changes close the paths from the response readies, which arrive 555 ps
+after the mean clock and left the top 42 to 50 ps short after three layout
+attempts. They apply to both grades.
+
+* The register file registers the delivered responses before it counts them
+  or logs a fault. A clear or a disabled count still acts at the edge of
+  delivery, so the counters count the same responses, one cycle later.
+* The response crossbar keeps each landing place that leaves on its port's
+  ready as a bit for one cycle before adding it to the credits owed to the
+  slice, and sends the credit pulse as the OR of the early count and these
+  leavings. The slice sees every credit on the same edge as before.
+
+Neither change alters the hit path or the credit loop that the reference
+model counts, and the bench gives the same hit latency and lookup rate.
+
 Size estimates
 ==============
 
@@ -1155,9 +1302,11 @@ for synthesis. The breakdown by class is in ``runs/top_cell_classes.rst``.
 RTL freeze
 ==========
 
-The RTL is frozen at commit bf4f327. Its only change after commit 2bb2a7c is the
-disable condition of one assertion (``runs/reset_xstate_assertion.rst``), and no
-synthesized logic changed.
+The RTL was frozen at commit bf4f327. Its only change after commit 2bb2a7c
+there is the disable condition of one assertion
+(``runs/reset_xstate_assertion.rst``), and no synthesized logic changed. For
+the 1 GHz grade the register file and the response crossbar changed at
+commit 097308e, for the reasons given in Speed grade at 1 GHz.
 The layout that the freeze was declared on has these outlines:
 
 .. list-table::

@@ -45,4 +45,14 @@ extraction (4f1f8e0)          slice    sign-off, part    +109.1       0         
 extraction (4f1f8e0)          top      sign-off, part    +43.3        0           +10.1       n/a         n/a    n/a
 release_1.1 (9621a82)         slice    sign-off          +109.1       0           +10.2       0           0      2,763
 release_1.1 (9621a82)         top      sign-off          +43.3        0           +10.1       0           0      6,450
+grade_1ghz_baseline           slice    sign-off, 1.0 ns  -1.9         -6          +10.2       0           0      2,763
+grade_1ghz_baseline           top      sign-off, 1.0 ns  -67.7        -2,634      +10.1       0           0      6,450
+grade_1ghz_baseline           flat     sign-off, 1.0 ns  -72.5        -3,245      +6.2        n/a         n/a    n/a
+grade_1ghz_closure (1)        slice    change stage      +96.2        0           +10.1       not read    0      2,787
+grade_1ghz_closure (1)        top      change stage      -49.9        -1,362      +10.1       not read    0      not kept
+grade_1ghz_closure (2)        top      change stage      -42.3        -410        -0.1        not read    0      not kept
+grade_1ghz_closure (3)        top      repair, routed    -44.8        -1,369      n/a         n/a         n/a    not kept
+grade_1ghz_closure (4)        top      change stage      +39.5        0           +10.1       not read    0      6,557
+grade_1ghz_closure (5)        slice    change stage      +11.7        0           +10.2       not read    0      2,769
 ============================  =======  ================  ===========  ==========  ==========  ==========  =====  ===========
+
