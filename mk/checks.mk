@@ -158,8 +158,9 @@ check-bump-current:
 	  $(TOP_SIGNOFF_OUT)/report.json,$(CHECKS_DIR)/bump_current.txt))
 
 # Hit latency and lookup rate of the bench's own runs against the reference model
-MODEL_LATENCY_LOG ?= $(POPPY_DIR)/runs/test=hit_latency_seed=1.log
-MODEL_WORKLOAD_LOG ?= $(POPPY_DIR)/runs/test=workload_seed=1.log
+MODEL_RUN_SUFFIX := $(if $(BENCH_PERIOD),_$(subst +,,$(BENCH_PERIOD)))
+MODEL_LATENCY_LOG ?= $(POPPY_DIR)/runs/test=hit_latency_seed=1$(MODEL_RUN_SUFFIX).log
+MODEL_WORKLOAD_LOG ?= $(POPPY_DIR)/runs/test=workload_seed=1$(MODEL_RUN_SUFFIX).log
 MODEL_FIGURE_CASES := tests/cases/model_figures
 
 .PHONY: check-model-figures check-model-figures-fails

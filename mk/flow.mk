@@ -14,13 +14,14 @@ export EXTRACTOR := openroad -threads 1 -no_splash -exit
 FORCE:
 
 # Stamps hold the md5 sums of a stage's inputs and are rewritten only when a sum changes,
-# so that a stage is redone when the content of an input changes, never for a date alone.
+# so that a stage is redone when the content of an input changes, never for a date alone. Each
+# call writes its own temporary file, because both grades read the platform's stamp at once.
 # $(call content_stamp,STAMP,INPUTS)
 define content_stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@md5sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $$@ changed"; fi
+	@sums=$$$$(mktemp $$@.XXXXXX); md5sum $(2) > $$$$sums; \
+	  if cmp -s $$$$sums $$@; then rm $$$$sums; else chmod 644 $$$$sums; mv $$$$sums $$@; echo "stamp: $$@ changed"; fi
 endef
 
 # platform copy without the withdrawn SRAM shape
