@@ -2,6 +2,10 @@
 include = ["signoff/iotlb_top_1ghz.limits.toml", "signoff/iotlb_top.shared.toml", "signoff/iotlb_top.bumps.toml"]
 design = "designs/iotlb_top_1ghz.json"
 
+# The two grades' top runs go side by side on one machine, where the top's DRC alone took 94
+# minutes running by itself, so every tool gets twice its time.
+patience = 2
+
 [vars]
 slice = "build/1ghz/iotlb_slice/views"
 
