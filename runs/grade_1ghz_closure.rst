@@ -16,14 +16,14 @@ built faster logic on both near misses of the slice: the way select and the inst
 missed by 1.9 and 0.3 ps on release 1.1, now keep over 90 ps. The slice came out at 15,190 cells
 (15,201 at 900 MHz) and met the period with margin. The top did not:
 
-=================================  ============  ============
-Figure                             Slice         Top
-=================================  ============  ============
-Synthesized cells / registers      15,190 / 3,657  28,710 / 7,203
-Setup at global route              +47.6 ps      -66.8 ps
-Setup after the change stage       +96.2 ps      -49.9 ps
-Hold after the change stage, FF    +10.1 ps      +10.1 ps
-=================================  ============  ============
+===============================  ==============  ==============
+Figure                           Slice           Top
+===============================  ==============  ==============
+Synthesized cells / registers    15,190 / 3,657  28,710 / 7,203
+Setup at global route            +47.6 ps        -66.8 ps
+Setup after the change stage     +96.2 ps        -49.9 ps
+Hold after the change stage, FF  +10.1 ps        +10.1 ps
+===============================  ==============  ==============
 
 Every failing end of the top, and of the block flat, started at a response ready: 58.1 ps short
 into the response crossbar's owed credits, 51.6 ps into the register file's hit count, 38.6 ps
@@ -80,16 +80,16 @@ Neither change touches the hit path or the credit timing that the reference mode
 bench runs passed in the simulator with a hit latency of 7 cycles and 3,426 lookups per 1,000
 cycles, as before.
 
-=================================  ============  ============
-Top figure                         Step 1        Step 4
-=================================  ============  ============
-Synthesized cells / registers      28,710 / 7,203  29,127 / 7,299
-Setup at global route              -66.8 ps      +16.5 ps
-Setup after detailed route         -49.2 ps      +35.1 ps
-Setup after the change stage       -49.9 ps      +39.5 ps
-Hold after the change stage, FF    +10.1 ps      +10.1 ps
-Cells after the change stage       40,174        40,396
-=================================  ============  ============
+===============================  ==============  ==============
+Top figure                       Step 1          Step 4
+===============================  ==============  ==============
+Synthesized cells / registers    28,710 / 7,203  29,127 / 7,299
+Setup at global route            -66.8 ps        +16.5 ps
+Setup after detailed route       -49.2 ps        +35.1 ps
+Setup after the change stage     -49.9 ps        +39.5 ps
+Hold after the change stage, FF  +10.1 ps        +10.1 ps
+Cells after the change stage     40,174          40,396
+===============================  ==============  ==============
 
 Step 5: slice budgets from the top's spine timing
 -------------------------------------------------
@@ -117,16 +117,52 @@ interface could take: ``req_valid`` 547 ps and ``flush_mask`` 348 ps, both into 
 gate, which is clocked about 230 ps before the registers. The new budgets asked the slice for
 14 ps more on ``req_valid`` and 32 ps more on ``flush_mask``. Its layout found them:
 
-=================================  ============  ============
-Slice figure                       Step 1        Step 5
-=================================  ============  ============
-Setup after clock tree             +30.3 ps      +5.1 ps
-Setup after detailed route         +98.8 ps      +3.5 ps
-Setup after the change stage       +96.2 ps      +11.7 ps
-Hold after the change stage, SS    +14.9 ps      +14.3 ps
-Hold after the change stage, FF    +10.1 ps      +10.2 ps
-Cells after the change stage       17,573        17,563
-=================================  ============  ============
+===============================  ========  ========
+Slice figure                     Step 1    Step 5
+===============================  ========  ========
+Setup after clock tree           +30.3 ps  +5.1 ps
+Setup after detailed route       +98.8 ps  +3.5 ps
+Setup after the change stage     +96.2 ps  +11.7 ps
+Hold after the change stage, SS  +14.9 ps  +14.3 ps
+Hold after the change stage, FF  +10.1 ps  +10.2 ps
+Cells after the change stage     17,573    17,563
+===============================  ========  ========
 
 The slice's worst ends are now ``req_data`` into the input register at +11.7 ps, the interface
 with the longest spine path.
+
+Step 6: the top on the slice of step 5
+--------------------------------------
+
+The top was laid out again on the views of the slice of step 5. Its registers now meet a slice
+whose registers take the clock later, so the top's mean register clock moved from 454 to 490 ps,
+and the port budgets count from there. One end fell short: the enable of port 0's stage clock
+gate, which comes from ``tr0_req_valid`` and whose gate takes the clock 160 ps before the mean::
+
+  555.0 1045.2 v input external delay            (from the mean register clock, 490.2 ps)
+   20.9 1066.1 v tr0_req_valid (in)
+   ...  1242.7 v g_port[0].u_port_in.u_stage_gate.u_icg/ENA, four cells later
+  330.7 1330.7   clock network delay at the gate
+  -55.8 1239.8   library setup time (ICGx1_ASAP7_75t_R)
+   -2.8          slack (VIOLATED)
+
+Repair leaves clock gates alone, because ``ICGx*`` is barred from it, so the change stage now
+gives a gate whose enable falls short of the setup margin the LVT cell of its size, whose setup
+at SS is about 16 ps shorter and whose footprint is the same (``flow/eco.tcl``). On this top it
+swapped that one gate:
+
+=============  ========  ========
+Top figure     Before    After
+=============  ========  ========
+Setup, SS      -2.8 ps   +9.9 ps
+Setup TNS, SS  -3.8 ps   0
+Hold, FF       +2.4 ps   +10.0 ps
+Hold, SS       +16.4 ps  +21.2 ps
+Cells          41,886    41,963
+=============  ========  ========
+
+``make GRADE=1ghz FAILING_FLOW=1 failing-ends`` then found no failing setup end at SS in the
+slice, in the top or in the whole block flat. The 900 MHz grade, laid out again on the changed
+RTL with the same scripts, ended its change stage at +46.6 ps setup and +10.0 ps hold at the top
+(+43.3 and +10.1 ps in release 1.1). Its setup stays above the margin, so the swap does not act
+there.
