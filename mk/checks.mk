@@ -285,8 +285,8 @@ spine_spef = $(if $(SPINE_FLOW),$(TOP_DIR)/7_eco.spef,$(SPINE_SIGNOFF)/parasitic
 .PHONY: spine-budgets
 spine-budgets:
 	@mkdir -p $(CHECKS_DIR)
-	@BUDGET_ODB=$(spine_odb) BUDGET_LIBS="$(TOP_LIBS_SS)" BUDGET_SPEF=$(spine_spef) BUDGET_SDC=$(TOP_SDC) \
-	  BUDGET_OUT=$(CHECKS_DIR)/spine_budgets.txt $(if $(SPINE_FLOW),$(LAYOUT) -no_splash -exit,$(OPENROAD)) -threads 2 \
+	@REPORT_ODB=$(spine_odb) REPORT_LIBS="$(TOP_LIBS_SS)" REPORT_SPEF=$(spine_spef) REPORT_SDC=$(TOP_SDC) \
+	  REPORT_OUT=$(CHECKS_DIR)/spine_budgets.txt $(if $(SPINE_FLOW),$(LAYOUT) -no_splash -exit,$(OPENROAD)) -threads 2 \
 	  scripts/report_spine_budgets.tcl > $(CHECKS_DIR)/spine_budgets.log 2>&1 || { tail -5 $(CHECKS_DIR)/spine_budgets.log; exit 1; }
 	@grep "^spine_budgets:" $(CHECKS_DIR)/spine_budgets.log
 	@cat $(CHECKS_DIR)/spine_budgets.txt

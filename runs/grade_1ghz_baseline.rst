@@ -2,7 +2,8 @@
 ========================================
 
 Before any new layout, the routed layouts of release 1.1 were timed with the 1 GHz constraints
-(``constraints/*_1ghz.*.sdc``). The sign-off folders of the release 1.1 run of commit 9621a82 gave
+(``constraints/*_1ghz.*.sdc``) as first written, whose slice budgets were still those of the
+900 MHz grade. The sign-off folders of the release 1.1 run of commit 9621a82 gave
 the layouts, netlists and OpenROAD extractions, and the top was timed on the slice views of the
 same run. The sessions were::
 

@@ -92,19 +92,7 @@ proc report_failing_ends {tag out limit} {
 if {[info exists ::env(FLAT_SDC)]} {
   source [file join [file dirname [info script]] read_flat.tcl]
 } else {
-  foreach name {REPORT_ODB REPORT_LIBS REPORT_SPEF REPORT_SDC} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-      puts "$tag: FAIL $name is not set"
-      exit 1
-    }
-  }
-  foreach lib $::env(REPORT_LIBS) {
-    read_liberty $lib
-  }
-  read_db $::env(REPORT_ODB)
-  read_spef $::env(REPORT_SPEF)
-  # port budgets follow the built tree
-  set ::clock_tree_built 1
+  source [file join [file dirname [info script]] read_level.tcl]
   read_sdc $::env(REPORT_SDC)
   set_propagated_clock [all_clocks]
 }

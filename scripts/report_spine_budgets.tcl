@@ -1,22 +1,9 @@
 # Spine timing at the slice pins
 
 set tag spine_budgets
-foreach name {BUDGET_ODB BUDGET_LIBS BUDGET_SPEF BUDGET_SDC BUDGET_OUT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "$tag: FAIL $name is not set"
-    exit 1
-  }
-}
-
-# routed top, one corner, its extraction and the grade's functional constraints
-foreach lib $::env(BUDGET_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(BUDGET_ODB)
-read_spef $::env(BUDGET_SPEF)
-# port budgets follow the built tree
-set ::clock_tree_built 1
-read_sdc $::env(BUDGET_SDC)
+# routed top at one corner, with the grade's functional constraints
+source [file join [file dirname [info script]] read_level.tcl]
+read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
 report_worst_slack -max
 
@@ -48,7 +35,7 @@ set groups {
   outputs {output {req_credit rsp_valid rsp_data* walk_valid walk_data* clear_ack range_ack flush_done* inv_done}}
 }
 
-set report [open $::env(BUDGET_OUT) w]
+set report [open $::env(REPORT_OUT) w]
 puts $report [format "%-9s %-34s %9s" group "worst pin" "spine ps"]
 dict for {group entry} $groups {
   lassign $entry direction patterns
@@ -98,4 +85,4 @@ dict for {group entry} $groups {
   puts [format "$tag: %-8s %4d pins, worst %.1f ps at %s" $group $measured $worst $worst_pin]
 }
 close $report
-puts "$tag: wrote $::env(BUDGET_OUT)"
+puts "$tag: wrote $::env(REPORT_OUT)"

@@ -1,20 +1,8 @@
 # Worst paths of one level, mode and corner
 
 set tag worst_paths
-foreach name {REPORT_ODB REPORT_LIBS REPORT_SPEF REPORT_SDC REPORT_OUT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "$tag: FAIL $name is not set"
-    exit 1
-  }
-}
-
-# read sign-off's layout, the corner's views, its extraction and its constraints
-foreach lib $::env(REPORT_LIBS) {
-  read_liberty $lib
-}
-read_db $::env(REPORT_ODB)
-read_spef $::env(REPORT_SPEF)
-set ::clock_tree_built 1
+# read sign-off's layout, the corner's views and its extraction
+source [file join [file dirname [info script]] read_level.tcl]
 
 # The timer passes no rising edge through a clock gate whose test enable is held at 1, so in shift
 # mode every gated register would go untimed, and the port budgets would count from the mean
