@@ -23,8 +23,8 @@ Clocks and resets at the boundary
      - What you connect
    * - ``clk``
      - north, centre
-     - Core clock, at the frequency given in the specification under
-       Clocking.
+     - Core clock: 900 MHz for the 900 MHz grade and 1 GHz for the 1 GHz
+       grade (specification, Clocking and Speed grade at 1 GHz).
    * - ``rst_n``
      - north, centre
      - Core reset, active low. Assert it at any time and hold it, with the
@@ -178,7 +178,38 @@ Port timing budgets
 Every port except the resets and ``scan_mode`` is timed to its clock. The
 external input and output delays that the block assumes are given in the
 specification under Timing budgets, Top port budgets. Your logic outside the
-block must meet them.
+block must meet them. They are the same in both grades, so at 1 GHz the block
+keeps 111 ps less of each port path than at 900 MHz, and your side keeps the
+same time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Mode
+     - 900 MHz grade
+     - 1 GHz grade
+   * - ``trN_*``
+     - ``func``
+     - 555 ps of 1,111 ps
+     - 555 ps of 1,000 ps
+   * - ``ptw_*``, ``inv_*``
+     - ``func``
+     - 445 ps of 1,111 ps
+     - 445 ps of 1,000 ps
+   * - ``apb_*``
+     - both
+     - 4 ns of 10 ns
+     - 4 ns of 10 ns
+   * - ``scan_*``, and every port in ``shift``
+     - ``shift``
+     - 4 ns of 10 ns
+     - 4 ns of 10 ns
+
+The constraints of each grade stand in ``constraints/iotlb_top.*.sdc`` and
+``constraints/iotlb_top_1ghz.*.sdc``, and each grade's hand-off set carries
+its own.
 
 .. list-table::
    :header-rows: 1
@@ -373,10 +404,14 @@ estimates:
 Hand-off views
 ==============
 
-``make handoff`` builds every view of both levels from the routed layouts
-and copies them into ``build/handoff``, with a ``MANIFEST`` that gives each
-file's size and SHA-256 sum, the commit that the set was built from and any
-uncommitted change in the tree. A clean build of both levels takes about 20
+``make handoff`` builds every view of both levels of each grade from the
+routed layouts and copies them into ``build/handoff`` for the 900 MHz grade
+and ``build/1ghz/handoff`` for the 1 GHz grade, each with a ``MANIFEST``
+that names the grade and gives each file's size and SHA-256 sum, the commit
+that the set was built from and any uncommitted change in the tree.
+``make handoff-900mhz`` or ``make handoff-1ghz`` builds one grade's set. The
+two sets have the same files, pins and outlines, and differ in their
+layouts, timing views and constraints. A clean build of both levels takes about 20
 minutes on two threads (``make handoff THREADS=2``, ``runs/handoff_read.rst``). Each Liberty view is
 written in a timer session of its own, with only its corner's libraries
 loaded.
@@ -415,7 +450,7 @@ loaded.
        the clock insertion delays that its Liberty views carry, written by
        ``scripts/handoff_figures.py`` from the set itself
 
-``make handoff-read`` reads the set as chip integration does. It checks
+``make handoff-read`` reads each grade's set as chip integration does. It checks
 each LEF against its Liberty views, then times the top's and the slice's
 netlists flat with both SPEF files, the slice's once for each copy, in each
 mode at SS, TT and FF (``runs/handoff_read.rst``).
