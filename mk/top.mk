@@ -125,7 +125,12 @@ top-views: $(TOP_VIEWS) $(TOP_VIEW_DIR)/$(TOP).gds
 
 # constraints and taps of the placed top against the specification's limits; sign-off times
 # every corner, so the slice's view of each corner is made first
-top-early: $(TOP_DIR)/3_place.odb $(foreach corner,SS FF TT,$(SLICE_VIEW_DIR)/$(SLICE)_$(corner).lib)
+TOP_EARLY_INPUTS := $(TOP_DIR)/3_place.odb $(foreach corner,SS FF TT,$(SLICE_VIEW_DIR)/$(SLICE)_$(corner).lib)
+
+.PHONY: top-early-inputs
+top-early-inputs: $(TOP_EARLY_INPUTS)
+
+top-early: $(TOP_EARLY_INPUTS)
 	signoff run signoff/$(TOP_CONFIG).toml --early $(TOP_DIR)/3_place.def --out $(BUILD)/signoff/$(TOP_CONFIG).early
 
 # floorplan and scan targets on the placed top, from the specification's figures

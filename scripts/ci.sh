@@ -30,7 +30,7 @@ top_jobs="${CI_TOP_JOBS:-6}"
 slice_jobs="${CI_SLICE_JOBS:-4}"
 bench_jobs="${CI_BENCH_JOBS:-2}"
 checks=(top-bench top-mutants slice-bench slice-mutants model-selftest bench-watch model-figures model-figures-faults handoff-figures-faults slice-flow slice-equivalence
-  slice-floorplan slice-floorplan-faults setup-faults slice-early top-early top-floorplan top-floorplan-faults
+  slice-floorplan slice-floorplan-faults setup-faults slice-early top-place top-early top-floorplan top-floorplan-faults
   slice-early-1ghz top-early-1ghz bump-sources bump-sources-faults)
 
 # lanes 1 and 2: the top's mutants, and beside them its sources, bench and coverage
@@ -71,8 +71,9 @@ checks=(top-bench top-mutants slice-bench slice-mutants model-selftest bench-wat
   run_check setup-faults make setup-fails
   run_check slice-early make slice-early
   run_check slice-early-1ghz make ci-early-1ghz-slice &
-  run_check top-early make top-early
+  run_check top-place make top-early-inputs
   run_check top-early-1ghz make ci-early-1ghz-top &
+  run_check top-early make top-early
   run_check top-floorplan make check-top-floorplan
   run_check top-floorplan-faults make check-top-floorplan-fails
   run_check bump-sources make check-bump-sources
