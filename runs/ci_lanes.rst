@@ -133,3 +133,52 @@ stayed within the 20-minute aim.
 Commit 3d1add2, with the release 1.1 records and documents, was tried the same way on an idle
 machine. All 18 checks passed in 1,058 s (17 minutes 38 seconds). The top's mutant draw set the
 time at 1,049 s, and lane 5 took 1,011 s (top early sign-off 654 s, top floorplan faults 140 s).
+
+Trials of the 1 GHz grade's checks
+----------------------------------
+
+CI now also runs the early sign-off of both 1 GHz levels and the bump-list check with its planted
+fault. The 1 GHz early checks read the placed slice and top and the slice views that lane 5
+builds for the 900 MHz grade, so no second chain is built. Two trials of ``.ci/run`` ran in fresh
+clones with an empty environment and an empty ``HOME``, as above, while the release 1.2 sign-off
+of both grades ran on the same machine.
+
+The first, of commit da22e39, passed all 22 checks in 1,272 s (21 minutes 12 seconds), over the
+20-minute aim. It ran while the two grades' slices were being signed off. Lane 5 set the time:
+the 1 GHz top's early check (390 s) waited for the 900 MHz top's (722 s with the placed top built
+inside it). Commit 83ce31f builds the placed top and the slice views first and then runs the two
+top early checks side by side.
+
+The second, of commit 654b650, passed all 23 checks in 986 s (16 minutes 26 seconds), while the
+release run's two tops were laid out and signed off beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 68 20
+
+   * - Lane
+     - Checks
+     - Time, 654b650
+   * - 1
+     - top mutants
+     - 980 s
+   * - 2
+     - top lock, design, bench, coverage
+     - 563 s
+   * - 3
+     - slice mutants
+     - 659 s
+   * - 4
+     - slice lock, design, bench, coverage (574 s); reference model self-test (1 s); bench in the
+       project's simulator with the slice watch (41 s); model figures (3 s) and their faults
+       (2 s); hand-off figures faults (3 s)
+     - 624 s
+   * - 5
+     - slice flow (31 s), equivalence (11 s), floorplan check (9 s) and faults (6 s), constraint
+       faults (1 s), slice early sign-off (123 s) with the 1 GHz slice's beside it (106 s), placed
+       top and slice views (244 s), then the top early sign-off (299 s), top floorplan check
+       (10 s) and its faults (117 s) and the bump list and its fault (4 s), with the 1 GHz top's
+       early sign-off beside them (364 s)
+     - about 855 s
+
+The top's mutant draw set the time again.
