@@ -65,9 +65,10 @@ STA = sta -no_splash -threads $(FLAT_THREADS) -exit
 FLAT_THREADS ?= 2
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
-SLICE_SIGNOFF_OUT := $(BUILD)/signoff/$(SLICE_CONFIG)
-TOP_SIGNOFF_OUT := $(BUILD)/signoff/$(TOP_CONFIG)
-FLAT_FINAL := $(SLICE_SIGNOFF_OUT)/layout/final.v $(TOP_SIGNOFF_OUT)/layout/final.v \
+# The configuration names are set in flow.mk and top.mk, which are read after this file.
+SLICE_SIGNOFF_OUT = $(BUILD)/signoff/$(SLICE_CONFIG)
+TOP_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP_CONFIG)
+FLAT_FINAL = $(SLICE_SIGNOFF_OUT)/layout/final.v $(TOP_SIGNOFF_OUT)/layout/final.v \
   $(foreach corner,$(FLAT_CORNERS),$(SLICE_SIGNOFF_OUT)/parasitics/$(corner).spef $(TOP_SIGNOFF_OUT)/parasitics/$(corner).spef)
 
 # One session for each mode and corner of a flat script, all four side by side. An empty SPEF
