@@ -5,6 +5,7 @@ import re
 
 KIT_SUFFIX = "_ASAP7_75t_R"
 OWN_MODELS = ("ICGx1_ASAP7_75t_R",)
+OWN_MODEL_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "sim"
 
 
 # Copy the kit's RVT models once for each flavour, since the kit ships RVT alone, and leave out
@@ -32,6 +33,17 @@ def prepare(folder, netlists, out, flavours=("R", "L", "SL")):
         for flavour in flavours:
             copy = cells / source.name.replace(".v", f"_{flavour}.v")
             copy.write_text(text.replace(KIT_SUFFIX, f"_ASAP7_75t_{flavour}"))
+            models.append(str(copy))
+    # The project's own models serve the other flavours under their names, such as the LVT clock
+    # gates that the change stage puts in. The run reads the RVT model from sim/ itself.
+    for name in OWN_MODELS:
+        text = (OWN_MODEL_FOLDER / f"{name}.sv").read_text()
+        for flavour in flavours:
+            if flavour == "R":
+                continue
+            other = name.replace(KIT_SUFFIX, f"_ASAP7_75t_{flavour}")
+            copy = cells / f"{other}.sv"
+            copy.write_text(re.sub(rf"\b{name}\b", other, text))
             models.append(str(copy))
     physical = set()
     for path in netlists:
