@@ -60,73 +60,63 @@ and you must cover it in the chip's own uncertainty.
 
 The views carry these insertion delays from each clock pin to the block's
 registers, as their ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs at the smallest input slew (``FIGURES.rst`` of the release 1.1
-hand-off set):
+arcs at the smallest input slew (``FIGURES.rst`` of each grade's release 1.2
+hand-off set), in ps, shortest to longest with the spread in brackets:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 18 16 16 14
+   :widths: 22 10 14 27 27
 
    * - View
      - Corner
      - Clock pin
-     - Shortest (ps)
-     - Longest (ps)
-     - Spread (ps)
+     - 900 MHz grade
+     - 1 GHz grade
    * - ``iotlb_top_SS.lib``
      - SS
      - ``apb_pclk``
-     - 74.3
-     - 87.1
-     - 12.8
+     - 55.2 to 67.3 (12.1)
+     - 73.5 to 86.2 (12.7)
    * - ``iotlb_top_SS.lib``
      - SS
      - ``clk``
-     - 350.7
-     - 443.2
-     - 92.5
+     - 409.1 to 498.9 (89.9)
+     - 390.8 to 482.0 (91.3)
    * - ``iotlb_top_TT.lib``
      - TT
      - ``apb_pclk``
-     - 59.4
-     - 68.8
-     - 9.4
+     - 45.1 to 54.1 (9.0)
+     - 58.6 to 67.9 (9.3)
    * - ``iotlb_top_TT.lib``
      - TT
      - ``clk``
-     - 266.7
-     - 335.6
-     - 68.9
+     - 313.0 to 379.9 (66.9)
+     - 300.4 to 373.4 (73.0)
    * - ``iotlb_top_FF.lib``
      - FF
      - ``apb_pclk``
-     - 50.6
-     - 58.6
-     - 8.0
+     - 39.1 to 46.7 (7.6)
+     - 49.8 to 57.7 (7.9)
    * - ``iotlb_top_FF.lib``
      - FF
      - ``clk``
-     - 219.3
-     - 276.4
-     - 57.1
+     - 258.7 to 317.6 (58.9)
+     - 249.3 to 312.3 (63.0)
    * - ``iotlb_slice_SS.lib``
      - SS
      - ``clk``
-     - 177.5
-     - 242.7
-     - 65.2
+     - 177.5 to 242.7 (65.2)
+     - 176.0 to 240.8 (64.8)
    * - ``iotlb_slice_TT.lib``
      - TT
      - ``clk``
-     - 132.4
-     - 173.9
-     - 41.5
+     - 132.4 to 173.9 (41.5)
+     - 131.3 to 176.3 (45.0)
    * - ``iotlb_slice_FF.lib``
      - FF
      - ``clk``
-     - 107.0
-     - 138.5
-     - 31.5
+     - 107.0 to 138.5 (31.5)
+     - 106.5 to 140.8 (34.4)
 
 The spread between the shortest and the longest is the block's own skew at
 that corner, as the view sees it from the pin. It is already in every
@@ -307,39 +297,57 @@ of the block's. If your bump map differs from this, the IR drop must be run
 again.
 
 Sign-off's drop analysis feeds each rail from 65 ``VDD`` and 70 ``VSS``
-bumps over the block (``signoff/iotlb_top.toml``, ``[power]``), each given as
-three points on the strap under its pad. In the release 1.1 run the block
-drew 196.6 mW over the bench's full-load window at 0.7 V, which is 281 mA on
-each rail. ``make check-bump-current`` sums, for each bump, the current that
-leaves its points in sign-off's current map of the grid, and checks that the
-bumps together carry the rail's current:
+bumps over the block (``signoff/iotlb_top.bumps.toml``, which both grades'
+configurations read), each given as three points on the strap under its
+pad. In the release 1.2 run the block drew 196.9 mW in the 900 MHz grade
+and 217.6 mW in the 1 GHz grade over the bench's full-load window at 0.7 V,
+which is 281 mA and 311 mA on each rail. ``make check-bump-current`` sums,
+for each bump, the current that leaves its points in sign-off's current map
+of the grid, and checks that the bumps together carry the rail's current:
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 19 19 19 19
+   :widths: 12 10 8 18 16 16 20
 
-   * - Rail
+   * - Grade
+     - Rail
      - Bumps
      - Largest bump (mA)
      - Median bump (mA)
      - Smallest bump (mA)
      - Largest grid segment (mA)
-   * - ``VDD``
+   * - 900 MHz
+     - ``VDD``
      - 65
-     - 12.75, at (439, 44) um
-     - 3.34
+     - 12.76, at (439, 44) um
+     - 3.41
      - 0.64
-     - 4.06
-   * - ``VSS``
+     - 4.07
+   * - 900 MHz
+     - ``VSS``
      - 70
-     - 12.44, at (264, 219) um
+     - 12.45, at (264, 219) um
      - 2.31
      - 0.64
      - 4.49
+   * - 1 GHz
+     - ``VDD``
+     - 65
+     - 14.10, at (439, 44) um
+     - 3.70
+     - 0.70
+     - 4.49
+   * - 1 GHz
+     - ``VSS``
+     - 70
+     - 13.75, at (264, 219) um
+     - 2.55
+     - 0.71
+     - 4.97
 
-Sign-off's power report gives 184.5 mW of the total to the SRAM macros. These
-figures are estimates, because the power of the SRAMs rests on
-their typical-only view.
+Sign-off's power report gives 184.5 mW (900 MHz) and 204.1 mW (1 GHz) of the
+totals to the SRAM macros. These figures are estimates, because the power of
+the SRAMs rests on their typical-only view.
 
 Scan hookup
 ===========
@@ -357,13 +365,9 @@ in the specification under Scan, and each holds flops of one clock domain.
      - Clock
      - Flops
      - What ``scan_out`` returns
-   * - 0 to 17
+   * - 0 to 18
      - ``clk``
-     - 376 each
-     - ``scan_in``, as shifted in
-   * - 18
-     - ``clk``
-     - 375
+     - 381 each
      - ``scan_in`` inverted
    * - 19
      - ``apb_pclk``
@@ -381,8 +385,8 @@ in the specification under Scan, and each holds flops of one clock domain.
 Every scan flop of the kit has only an inverting output, so a chain with
 an odd count of flops returns its input inverted. The lengths and the
 inversion are what the project's scan shift check measured on the routed
-netlists of the release run, by shifting a pattern through each chain
-(``runs/release_1.1.rst``).
+netlists of the release 1.2 run, by shifting a pattern through each chain,
+and they are the same in both grades (``runs/release_1.2.rst``).
 
 Shift runs both clocks at the shift frequency of the specification under
 Clocking. Hold ``scan_mode`` at 1 throughout a test. The reset synchronizers
@@ -458,16 +462,23 @@ mode at SS, TT and FF (``runs/handoff_read.rst``).
 Sign-off status
 ===============
 
-Release 1.1 is commit 2009cf3. Both levels passed their whole sign-off
-runs, and every project check passed, in the clean-checkout release run of
-commit 9621a82, whose RTL, constraints, layout stages and sign-off inputs are
-those of the release commit (``runs/release_1.1.rst``,
-``doc/release-1.1.rst``). Its block-wide static drop is given there. Those drop and power figures rest on the SRAM's
-typical-only power view, so they are estimates.
+Release 1.2 is described in ``doc/release-1.2.rst``. In its clean-checkout
+run (``runs/release_1.2.rst``) the slice and the top of both grades passed
+their whole sign-off runs. Every project check of the 900 MHz grade passed.
+Every project check of the 1 GHz grade passed too, its netlist reset check
+on a rerun in the same clone after the cell models were fixed. The drop and
+power figures rest on the SRAM's typical-only power view, so they are
+estimates.
 
 Open items
 ==========
 
-* Top mutants 2 and 18 survive sign-off's draw. The slice watch catches
-  both in the project's simulator runs, but sign-off's bench may not look
-  inside the design (``runs/bench_mutants.rst``).
+* Top mutants 2 and 18 survive sign-off's draw in both grades. The slice
+  watch catches both in the project's simulator runs, but sign-off's bench
+  may not look inside the design (``runs/bench_mutants.rst``).
+* In the 1 GHz grade the top's part of the ``req_valid`` and ``flush_done``
+  paths is over the slice's budget by 0.1 and 41 ps. Flat timing of the
+  whole block passes, so the sum fits.
+* Flat hold at FF is +1.8 ps (900 MHz) and +0.7 ps (1 GHz), on input port
+  paths at their 0 ps minimum delay. Keep the chip's own hold margin at the
+  translation ports.

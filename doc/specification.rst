@@ -1268,26 +1268,23 @@ top's own logic is about 1.5 times the plan, mostly in the context match of
 four ports, the 32 landing entries and the spine registers. Neither level
 was padded or cut to reach a size.
 
-The routed layouts of release 1.1 (commit 9621a82, ``runs/release_1.1.rst``)
-hold these standard cells, taps and fill aside, with the synthesized counts
-of sign-off's size check beside them:
+The routed layouts of release 1.2 (the release run of commit da22e39,
+``runs/release_1.2.rst``) hold these standard cells, taps and fill aside,
+with the synthesized counts of sign-off's size check beside them:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 33 33
 
    * - Level
-     - Synthesized
-     - Routed
+     - 900 MHz grade, synthesized / routed
+     - 1 GHz grade, synthesized / routed
    * - ``iotlb_slice``
-     - 15,193
-     - 17,580
+     - 15,193 / 17,580
+     - 15,163 / 17,705
    * - ``iotlb_top``, own cells
-     - 27,820
-     - 38,810
-   * - Placed, eight slices and the top
-     -
-     - 179,450
+     - 28,095 / 38,984
+     - 28,913 / 39,815
 
 The slice grows by its port buffers, clock tree and hold buffers. The top
 grows mostly by repeaters on the spine wires to and from the slices and on

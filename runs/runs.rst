@@ -54,5 +54,9 @@ grade_1ghz_closure (2)        top      change stage      -42.3        -410      
 grade_1ghz_closure (3)        top      repair, routed    -44.8        -1,369      n/a         n/a         n/a    not kept
 grade_1ghz_closure (4)        top      change stage      +39.5        0           +10.1       not read    0      6,557
 grade_1ghz_closure (5)        slice    change stage      +11.7        0           +10.2       not read    0      2,769
+grade_1ghz_closure (6)        top      change stage      +9.9         0           +10.0       not read    0      6,594
+release_1.2 (da22e39)         slice    sign-off          +109.1       0           +10.2       0           0      2,763
+release_1.2 (da22e39)         top      sign-off          +47.2        0           +10.1       0           0      6,449
+release_1.2 (da22e39), 1 GHz  slice    sign-off          +12.0        0           +9.3        0           0      2,786
+release_1.2 (da22e39), 1 GHz  top      sign-off          +27.5        0           +8.1        0           0      6,541
 ============================  =======  ================  ===========  ==========  ==========  ==========  =====  ===========
-

@@ -6,54 +6,56 @@ virtual page number and get back a physical page number with permissions. The
 top level, `iotlb_top`, compresses each PASID into a 5-bit context ID and
 spreads the requests over eight copies of one hardened slice, `iotlb_slice`,
 each a 256-set, 4-way TLB built from eight `fakeram_256x64` macros (64 in
-all). It is built on ASAP7 for a 900 MHz core clock. The design is described in
-[doc/specification.rst](doc/specification.rst), its ports and registers in
-[doc/interface.rst](doc/interface.rst), the hand-off in
-[doc/integration.rst](doc/integration.rst), and release 1.1 in
-[doc/release-1.1.rst](doc/release-1.1.rst).
+all). It is built on ASAP7 in two speed grades of one RTL: a 900 MHz core
+clock, and a 1 GHz core clock in the same outlines and floorplan. The design
+is described in [doc/specification.rst](doc/specification.rst), its ports and
+registers in [doc/interface.rst](doc/interface.rst), the hand-off in
+[doc/integration.rst](doc/integration.rst), and release 1.2 in
+[doc/release-1.2.rst](doc/release-1.2.rst).
 
 <img src="runs/top_routed.png" width="480" alt="The routed top level: eight slices in two rows around the spine">
 
-**Release 1.1 is commit 2009cf3, and both levels are signed off.** The
-whole sign-off run from a clean checkout of commit 9621a82 says SIGNOFF PASS
-for the slice and for the top, every project check passes, and
-`signoff/pending` is empty (`runs/release_1.1.rst`). Release 1.1 replaces
-release 1.0 (commit dfb6582): every layout stage now times the wires on the
-extraction that sign-off runs, and the top's hold rose from +6.0 to
-+10.1 ps ([doc/release-1.1.rst](doc/release-1.1.rst)).
+**Release 1.2 is commit @RELEASE@. Both grades say SIGNOFF PASS at both
+levels, and every project check passes, one check of the 1 GHz grade only
+on a rerun after a fix to its cell models.** The release run of commit
+da22e39, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an
+empty build folder, gave SIGNOFF PASS for the slice and the top of each grade
+(`runs/release_1.2.rst`). Every project check of the 900 MHz grade passed in that run. In the 1 GHz grade every project check passed but the reset check on the netlists, whose gate-level run lacked a model of the LVT clock gate that the change stage had put in; commit f424a48 adds that model, and the check passed when run again in the same clone. `signoff/pending` is empty. Release 1.2 replaces release 1.1 (commit
+2009cf3), adds the 1 GHz grade, and changes the RTL of the register file and
+the response crossbar so that the response readies end at flops
+([doc/release-1.2.rst](doc/release-1.2.rst)).
 
 ## Targets and results
 
-Every figure below comes from the release run: `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of commit 9621a82 with an empty
-build folder, then `make handoff` and `make handoff-read` in the same clone
-at commit 2009cf3 (`runs/release_1.1.rst`). The commits between the two change
-how the hand-off SDC is written, a build dependency of the top's views, and
-records and documents; none changes the RTL, the constraints, the layout
-stages or what sign-off reads. The RTL is the one frozen at commit bf4f327.
+Every figure below comes from the release 1.2 run (`runs/release_1.2.rst`):
+sign-off's figures from the run of commit da22e39, and the project's own
+checks and the hand-off from the same clone at commits 5662497 and f424a48,
+which change no input of the layouts or of sign-off. Both grades share the
+RTL, outlines, floorplan and pins.
 
-| Target | Limit | Measured | Run | Commit |
+| Target | Limit | 900 MHz grade | 1 GHz grade | Run |
 |---|---|---|---|---|
-| Hit latency, top input to output register | at most 8 cycles | 7 cycles | sign-off bench, `test=hit_latency` | 9621a82 |
-| Lookup rate, uniform addresses, sweeps running | at least 3,000 per 1,000 cycles | 3,426 (model predicts 3,440, within the derived tolerance) | sign-off bench, `test=workload`; `check-model-figures` | 9621a82 |
-| Setup at SS with 5% OCV, 35 ps uncertainty | 0 ps | slice +109.1 ps; top +43.3 ps; flat +38.5 ps | sign-off `slack`; `check-flat-timing` | 9621a82 |
-| Hold, every mode and corner | 0 ps | slice +10.2 ps; top +10.1 ps; flat +6.2 ps (func FF) | sign-off `slack`; `check-flat-timing` | 9621a82 |
-| Slice utilization | 53% | 52.63% | `check-utilization` | 9621a82 |
-| Outlines | slice at most 17,200 um2, top at most 182,800 um2 | slice 165.888 x 103.680 um (17,199 um2); top 693.648 x 263.520 um (182,790 um2) | sign-off `goals` | 9621a82 |
-| Top channels | at most 12 um | 10.032 um | `check-channels`, `check-top-floorplan` | 9621a82 |
-| SLVT share | at most 25% | 0% | `check-vt-share` | 9621a82 |
-| Core clock skew, flat | at most 100 ps | 73.8 ps (SS), 42.8 ps (FF) | `check-clock-tree` | 9621a82 |
-| Core clock insertion delay, flat | at most 595 ps | 483.3 ps (SS), 287.1 ps (FF) | `check-clock-tree` | 9621a82 |
-| Idle standard-cell power | at most 15% of full load | 12.7% (31.9 mW full, 4.1 mW idle) | `check-idle-power` | 9621a82 |
-| Static IR drop, full-load window | slice 1%, top 2%, sum 3% per rail | slice 0.56%; top 1.32%; sum 1.88% (VDD), 1.70% (VSS); estimates | sign-off `ir`; `check-ir-sum` | 9621a82 |
-| Coverage, lines and branches | at least 90% | slice 100%/100%; top 99.9%/99.5% | sign-off `coverage` | 9621a82 |
-| Mutants caught | at least 26 of 30 | slice 27 of 30, top 26 of 30 (control logic: slice 17 of 20, top 19 of 20) | sign-off `mutants` | 9621a82 |
-| Scan shift, every chain | pass; at most 400 flops a chain | 116 chains pass, the longest 376 flops | `check-scan-shift` | 9621a82 |
-| Cells | slice 22,000, top 18,000 planned | slice 15,193 synthesized, 17,580 routed; top 27,820 synthesized, 38,810 of its own routed (taps and fill aside) | sign-off `size` | 9621a82 |
-| Power at full load | none | slice 23.1 mW; top 196.6 mW with eight slices; estimates | sign-off `power` | 9621a82 |
-| Current per bump | none | largest 12.75 mA (VDD) and 12.44 mA (VSS), median 3.34 and 2.31 mA, of 65 VDD and 70 VSS bumps; estimates | `check-bump-current` | 9621a82 |
-| DRC, LVS, routing | clean | clean at both levels | sign-off `drc`, `lvs`, `routing` | 9621a82 |
-| Hand-off set read flat, both modes, SS/TT/FF | met | every session passes; setup +43.3 ps and hold +10.1 ps at worst, equal to sign-off's top | `make handoff-read` | 2009cf3 |
+| Core clock | 900 MHz and 1 GHz | 1.111 ns | 1.000 ns | constraints |
+| Hit latency, top input to output register | at most 8 cycles | 7 cycles | 7 cycles | sign-off bench, `test=hit_latency` |
+| Lookup rate, uniform addresses, sweeps running | at least 3,000 per 1,000 cycles, equal to the model within 42 | 3,426 (model 3,440) | 3,433 (model 3,440) | sign-off bench, `test=workload`; `check-model-figures` |
+| Setup at SS with 5% OCV, 35 ps uncertainty | 0 ps | slice +109.1 ps; top +47.2 ps; flat +47.2 ps | slice +12.0 ps; top +27.5 ps; flat +28.0 ps | sign-off `slack`; `check-flat-timing` |
+| Hold, every mode and corner | 0 ps | slice +10.2 ps; top +10.1 ps; flat +1.8 ps | slice +9.3 ps; top +8.1 ps; flat +0.7 ps | sign-off `slack`; `check-flat-timing` |
+| Slice utilization | 53% | 52.63% | 52.77% | `check-utilization` |
+| Outlines | slice at most 17,200 um2, top at most 182,800 um2 | 17,199 um2; 182,790 um2 | 17,199 um2; 182,790 um2 | sign-off `goals` |
+| Top channels | at most 12 um | 10.032 um | 10.032 um | `check-channels`, `check-top-floorplan` |
+| SLVT share | at most 25% | 0% | 0% | `check-vt-share` |
+| Core clock skew, flat | at most 100 ps | 69.6 ps (SS), 44.8 ps (FF) | 78.8 ps (SS), 49.3 ps (FF) | `check-clock-tree` |
+| Core clock insertion delay, flat | at most 595 ps | 540.4 ps (SS), 329.2 ps (FF) | 529.7 ps (SS), 324.0 ps (FF) | `check-clock-tree` |
+| Idle standard-cell power | at most 15% of full load | 13.8% (32.3 mW full, 4.5 mW idle) | 12.8% (35.8 mW full, 4.6 mW idle) | `check-idle-power` |
+| Static IR drop, full-load window | slice 1%, top 2%, sum 3% per rail | slice 0.56%; top 1.32%; sum 1.88% (VDD), 1.70% (VSS); estimates | slice 0.60%; top 1.46%; sum 2.06% (VDD), 1.88% (VSS); estimates | sign-off `ir`; `check-ir-sum` |
+| Coverage, lines and branches | at least 90% | slice 100%/100%; top 99.9%/99.5% | slice 100%/100%; top 99.9%/99.5% | sign-off `coverage` |
+| Mutants caught | at least 26 of 30 | slice 27 of 30, top 26 of 30 (control: 17 and 19 of 20) | slice 27 of 30, top 26 of 30 (control: 17 and 19 of 20) | sign-off `mutants` |
+| Scan shift, every chain | pass; at most 400 flops a chain | 116 chains pass, the longest 381 flops | 116 chains pass, the longest 381 flops | `check-scan-shift` |
+| Cells, synthesized / routed | slice 22,000, top 18,000 planned | slice 15,193 / 17,580; top 28,095 / 38,984 | slice 15,163 / 17,705; top 28,913 / 39,815 | sign-off `size` |
+| Power at full load | none | slice 23.1 mW; top 196.9 mW with eight slices; estimates | slice 25.5 mW; top 217.6 mW with eight slices; estimates | sign-off `power` |
+| Current per bump | none | largest 12.76 mA (VDD) and 12.45 mA (VSS), median 3.41 and 2.31 mA, of 65 VDD and 70 VSS bumps; estimates | largest 14.10 mA (VDD) and 13.75 mA (VSS), median 3.70 and 2.55 mA; estimates | `check-bump-current` |
+| DRC, LVS, routing | clean | clean at both levels | clean at both levels | sign-off `drc`, `lvs`, `routing` |
+| Hand-off set read flat, both modes, SS/TT/FF | met | every session passes; setup +47.2 ps, hold +9.8 ps at worst | every session passes; setup +27.4 ps, hold +8.1 ps at worst | `make handoff-read` |
 
 Figures that rest on the SRAM's typical-only timing and power view are
 estimates. `runs/runs.rst` lists every layout run with its figures, and each
@@ -64,55 +66,56 @@ run that decided something has a short record beside it.
 Closed:
 
 - Specification, interface, integration notes, release notes and the design
-  review record in `doc/`; Murphi models (`make model`); full RTL of both
-  levels, frozen at commit bf4f327 with the outlines stated in the
+  review record in `doc/`, the 1 GHz grade's clocking, budgets, spine timing,
+  threshold plan and review findings G1 to G4 included; Murphi models
+  (`make model`); full RTL of both levels, with the outlines stated in the
   specification, which the locked limits hold as goals.
-- Both levels routed to GDS and signed off in full in both modes from a clean
-  checkout with `make signoff`, which also runs every project check.
-- The hand-off set (`make handoff`): GDS, abstract LEF, Liberty at SS, TT and
-  FF, timing and LVS netlists, SPEF and the SDC of both modes for each level,
-  with a manifest and a page of pin-map and insertion-delay figures. It was
-  read as chip integration would, in each mode at SS, TT and FF
-  (`make handoff-read`, `runs/handoff_read.rst`), and now gives sign-off's
-  worst hold at every mode and corner.
-- The bench's hit latency and lookup rate are checked against the reference
-  model with a tolerance derived in the specification (`make
-  check-model-figures`).
-- The layout scripts keep to OpenROAD's commands and options. The router's own
-  options that the flow needs stand in `tools/layout_hooks.tcl`
-  (`tools/README.rst`).
-- Every layout stage times the routed wires on OpenROAD's extraction, the one
-  that sign-off runs, so the flow's last reading equals sign-off's
-  (`runs/extraction.rst`).
-- Each level ends its layout with a scripted change stage on the routed
-  database (`flow/eco.tcl`, stage `7_eco`), which times both modes at SS and
-  FF, repairs only what falls short of a 10 ps hold margin and the setup
-  margin, and routes the changed nets again (`runs/eco_stage.rst`).
-- The placed top is held to its floorplan, pin-table, layer and scan rules by
-  `scripts/check_top_floorplan.tcl`, in CI and the own checks, with 16
-  planted faults.
-- The current of each bump is read from sign-off's current map of the top's
-  grid (`make check-bump-current`).
-- The bench tests every compare group of every miss entry against a range
-  that starts while its install is queued (`runs/bench_mutants.rst`, fourth
-  round).
-- CI passes in under 18 minutes in a fresh clone, with 18 checks in five
-  lanes (`runs/ci_lanes.rst`).
+- Both grades routed to GDS and signed off in full at both levels, in both
+  modes, from a clean checkout with `make signoff`, which runs the two grades
+  side by side and every project check for each.
+- The 1 GHz grade's closure: release 1.1 timed at 1.0 ns with every failing
+  end sorted by cause (`runs/grade_1ghz_baseline.rst`), and the steps that
+  closed it (`runs/grade_1ghz_closure.rst`): synthesis at the new period,
+  two layout attempts on the tree and one on threshold voltages, an RTL
+  change where the reports showed that layout could not close the paths
+  from the response readies, slice budgets derived from the top's spine
+  timing, and an LVT clock gate swap in the change stage.
+- The hand-off set of each grade (`make handoff`), read as chip integration
+  would (`make handoff-read`).
+- The top's bump points are written from the grid's settings
+  (`make bump-sources`, `signoff/iotlb_top.bumps.toml`), and both grades take
+  the same list; CI checks the list against the settings.
+- CI covers both grades: the early sign-off of the 1 GHz levels reads the
+  placed layouts and slice views of the 900 MHz lane. The last trial passed
+  23 checks in 986 s beside the release run (`runs/ci_lanes.rst`).
 
 Open:
 
-- Top mutants 2 and 18 survive sign-off's draw. The slice watch catches both
-  in the project's simulator runs (`make sim`, in CI and in `make signoff`),
-  but sign-off's bench may not bind it, because it looks inside the design.
-  The bars are met at both levels. Every survivor has its reason in
-  `runs/bench_mutants.rst`.
+- The 1 GHz grade's `make signoff` did not pass in one run: its netlist
+  reset check failed on a missing cell model and passed on a rerun after the
+  fix (`runs/release_1.2.rst`). A whole run of the fixed commit is still to
+  be made.
+- Hold margins are thin. The 1 GHz grade holds +9.3 ps at the slice and
+  +8.1 ps at the top, below the change stage's 10 ps margin, and flat hold
+  of the whole block at FF reads +1.8 ps (900 MHz) and +0.7 ps (1 GHz), on
+  input port paths whose 0 ps minimum delay the flat session counts from
+  another reference register than sign-off's top does.
+- The 1 GHz slice budgets were derived from the top of the closure run. On
+  the release's top, the top's part of `req_valid` is 0.1 ps and that of
+  `flush_done` 41 ps over its budget. Flat timing passes, so the sum fits,
+  but a second round of derivation is needed for the budgets to bound the
+  top again.
+- The main build's 1 GHz slice netlist differed from the clean build's for
+  the same recorded inputs (15,182 against 15,171 synthesized cells); a
+  fresh synthesis reproduced the clean one twice, and the cause was not
+  found. The release figures come from the clean build.
+- Top mutants 2 and 18 survive sign-off's draw in both grades. The slice
+  watch catches both in the project's simulator runs, but sign-off's bench
+  may not bind it, because it looks inside the design. The bars are met at
+  both levels (`runs/bench_mutants.rst`).
 - Cell counts stay off the plan with 4 ways (5 ways would need 80 macros
   against the specification's 64); the specification gives the routed sizes
   and their reasons.
-- Flat hold of the whole block at FF (+6.2 ps) stays below the 10 ps that
-  each level holds alone. The flat session counts the port budgets from
-  another reference register than sign-off's top does; the end is an input
-  port path at its 0 ps minimum delay (`runs/release_1.1.rst`).
 
 ## Building
 
@@ -126,16 +129,26 @@ The ASAP7 platform is taken from the installed flow scripts (`$FLOW_HOME`)
 and copied into `build/` at build time without the withdrawn
 `fakeram_256x128` shape.
 
+Every build target serves one speed grade, the 900 MHz grade unless
+`GRADE=1ghz` is given. The 900 MHz grade builds in `build/` and the 1 GHz
+grade in `build/1ghz/`, each with its own constraints (`constraints/`),
+design file and sign-off configurations (`signoff/iotlb_slice_1ghz.toml`,
+`signoff/iotlb_top_1ghz.toml`).
+
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that `.ci/run` calls: the bench, coverage and mutants at both levels, the bench in the project's simulator with the slice watch, the reference model's self-test, the bench's figures against the model, the hand-off figures script on damaged sets, the slice through global placement with its equivalence proof and floorplan check, the early sign-off of both levels, and the floorplan and scan check of the placed top with its planted faults |
-| `make sim` | Every bench run in the simulator |
+| `make ci` | The test command that `.ci/run` calls: the bench, coverage and mutants at both levels, the bench in the project's simulator with the slice watch, the reference model's self-test, the bench's figures against the model, the hand-off figures script on damaged sets, the slice through global placement with its equivalence proof and floorplan check, the early sign-off of both levels of both grades, the floorplan and scan check of the placed top with its planted faults, and the bump list against the grid's settings |
+| `make sim` | Every bench run in the simulator, at the grade's period |
 | `make model` | The Murphi models of the message protocol and the slice pipeline (not in CI) |
 | `make slice-route`, `make top-route`, `make top-eco` | Each level to its change stage, the slice with GDS and picture; the top's route stage, then its change stage |
 | `make slice-views`, `make top-views` | Each level's views: GDS, LEF, Liberty per corner, timing and LVS netlists, SPEF, SDC of both modes |
-| `make handoff` | Every view of both levels in `build/handoff`, with `FIGURES.rst` (pin map, supply pins, insertion delays) and a `MANIFEST` of sizes, SHA-256 sums and the commit |
-| `make handoff-read` | The hand-off set read as chip integration does: abstracts against their Liberty views, and flat timing of both modes at SS, TT and FF |
+| `make signoff` | Both grades side by side, every level from a clean checkout to GDS, the sign-off command at each level, and the project's own checks; the log of each grade is `build/signoff-GRADE.log` |
+| `make signoff-900mhz`, `make signoff-1ghz` | The same for one grade |
+| `make own-checks` | The project's own checks of the targets that the sign-off command does not measure, the slice-plus-top drop included |
+| `make handoff`, `make handoff-900mhz`, `make handoff-1ghz` | Every view of both levels of a grade in `build/handoff` or `build/1ghz/handoff`, with `FIGURES.rst` (pin map, supply pins, insertion delays) and a `MANIFEST` of the grade, sizes, SHA-256 sums and the commit |
+| `make handoff-read` | Each grade's hand-off set read as chip integration does: abstracts against their Liberty views, and flat timing of both modes at SS, TT and FF |
 | `make check-model-figures` | The bench's hit latency and lookup rate against the reference model (`make check-model-figures-fails` shows it failing on damaged logs) |
 | `make worst-paths` | The ten worst setup and hold ends of each level, mode and corner on sign-off's layout |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off command at each level, and the project's own checks |
-| `make own-checks` | The project's own checks of the targets that the sign-off command does not measure, the slice-plus-top drop included |
+| `make failing-ends` | Every failing setup end of each level and flat, by cause (`FAILING_FLOW=1` reads the change stage's databases) |
+| `make spine-budgets` | The top's part of each slice interface on the routed top, from which the slice budgets of the 1 GHz grade are derived |
+| `make bump-sources`, `make check-bump-sources` | The bump points of the top's sign-off configurations, written from the grid's settings, and the check that the committed list matches them |
