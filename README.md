@@ -15,7 +15,7 @@ registers in [doc/interface.rst](doc/interface.rst), the hand-off in
 
 <img src="runs/top_routed.png" width="480" alt="The routed top level: eight slices in two rows around the spine">
 
-**Release 1.2 is commit @RELEASE@. Both grades say SIGNOFF PASS at both
+**Release 1.2 is commit 298497a. Both grades say SIGNOFF PASS at both
 levels, and every project check passes, one check of the 1 GHz grade only
 on a rerun after a fix to its cell models.** The release run of commit
 da22e39, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an
