@@ -13,8 +13,9 @@ the slice's port budgets. Release 1.2 replaces release 1.1.
 Release commit
 ==============
 
-The release commit is 298497a, which adds the records of the run. ``make signoff SIGNOFF_FLAGS=--record`` was
-run from a fresh clone of commit da22e39 with an empty build folder. It
+The release commit is 298497a, which adds the records of the run.
+``make signoff SIGNOFF_FLAGS=--record`` was run from a fresh clone of commit
+da22e39 with an empty build folder. It
 signed off the four configurations of the two grades, and the project's own
 checks then ran in the same clone at commits 5662497 and f424a48, which make
 those checks find each grade's folders and model the LVT clock gate. ``make
