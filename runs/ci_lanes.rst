@@ -182,3 +182,10 @@ release run's two tops were laid out and signed off beside it.
      - about 855 s
 
 The top's mutant draw set the time again.
+
+A third trial, of commit 0252865 with the release 1.2 records, ran the same way on an idle
+machine and passed all 23 checks in 925 s (15 minutes 25 seconds). The top's mutant draw set the
+time at 919 s. The other lanes took 530 s (top bench), 627 s (slice mutants), 584 s (slice bench
+and the checks after it) and about 759 s (lane 5, with 193 s for the placed top and slice views,
+then the top early check of the 900 MHz grade and its followers, 395 s, beside the 1 GHz top's,
+332 s).
