@@ -16,14 +16,18 @@ registers in [doc/interface.rst](doc/interface.rst), the hand-off in
 <img src="runs/top_routed.png" width="480" alt="The routed top level: eight slices in two rows around the spine">
 
 **Release 1.2 is commit 298497a. Both grades say SIGNOFF PASS at both
-levels, and every project check passes, one check of the 1 GHz grade only
-on a rerun after a fix to its cell models.** The release run of commit
-da22e39, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an
-empty build folder, gave SIGNOFF PASS for the slice and the top of each grade
-(`runs/release_1.2.rst`). Every project check of the 900 MHz grade passed in that run. In the 1 GHz grade every project check passed but the reset check on the netlists, whose gate-level run lacked a model of the LVT clock gate that the change stage had put in; commit f424a48 adds that model, and the check passed when run again in the same clone. `signoff/pending` is empty. Release 1.2 replaces release 1.1 (commit
-2009cf3), adds the 1 GHz grade, and changes the RTL of the register file and
-the response crossbar so that the response readies end at flops
-([doc/release-1.2.rst](doc/release-1.2.rst)).
+levels, and every project check passes, one check of the 1 GHz grade only on
+a rerun after a fix to its cell models.** The release run of commit da22e39,
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty
+build folder, gave SIGNOFF PASS for the slice and the top of each grade
+(`runs/release_1.2.rst`). Every project check of the 900 MHz grade passed in
+that run. In the 1 GHz grade every project check passed but the reset check
+on the netlists, whose gate-level run lacked a model of the LVT clock gate
+that the change stage had put in; commit f424a48 adds that model, and the
+check passed when run again in the same clone. `signoff/pending` is empty.
+Release 1.2 replaces release 1.1 (commit 2009cf3), adds the 1 GHz grade, and
+changes the RTL of the register file and the response crossbar so that the
+response readies end at flops ([doc/release-1.2.rst](doc/release-1.2.rst)).
 
 ## Targets and results
 
