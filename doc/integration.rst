@@ -463,10 +463,9 @@ Sign-off status
 ===============
 
 Release 1.2 is described in ``doc/release-1.2.rst``. In its clean-checkout
-run (``runs/release_1.2.rst``) the slice and the top of both grades passed
-their whole sign-off runs. Every project check of the 900 MHz grade passed.
-Every project check of the 1 GHz grade passed too, its netlist reset check
-on a rerun in the same clone after the cell models were fixed. The drop and
+run of commit 188efae (``runs/release_1.2.rst``) the slice and the top of
+both grades passed their whole sign-off runs, and every project check of
+both grades passed in the same run. The drop and
 power figures rest on the SRAM's typical-only power view, so they are
 estimates.
 

@@ -13,15 +13,16 @@ the slice's port budgets. Release 1.2 replaces release 1.1.
 Release commit
 ==============
 
-The release commit is 298497a, which adds the records of the run.
+The release commit is this one, which adds the records of the run.
 ``make signoff SIGNOFF_FLAGS=--record`` was run from a fresh clone of commit
-da22e39 with an empty build folder. It
-signed off the four configurations of the two grades, and the project's own
-checks then ran in the same clone at commits 5662497 and f424a48, which make
-those checks find each grade's folders and model the LVT clock gate. ``make
-handoff`` and ``make handoff-read`` ran in the same clone
-(``runs/release_1.2.rst``). None of the later commits changes the RTL, the
-constraints, the layout stages or what sign-off reads.
+188efae with an empty build folder. It signed off the four configurations of
+the two grades and ran every project check of each grade, all passing, in
+one run of 3 hours 15 minutes. ``make handoff`` and ``make handoff-read``
+ran in the same clone and passed (``runs/release_1.2.rst``). The release
+commit changes only records and documents. An earlier run of commit da22e39
+gave the same layouts, byte for byte, and the same figures, but one own
+check of the 1 GHz grade failed there on a missing model of the LVT clock
+gate (fixed in f424a48), and passed only when run again.
 
 Changes since release 1.1
 =========================
@@ -80,17 +81,15 @@ Sign-off verdicts
 
 ::
 
-  SIGNOFF PASS iotlb_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-  SIGNOFF PASS iotlb_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
-  SIGNOFF PASS iotlb_slice_1ghz: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-  SIGNOFF PASS iotlb_top_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS iotlb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS iotlb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS iotlb_slice_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS iotlb_top_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Every project check of the 900 MHz grade passed in the run. In the 1 GHz
-grade every project check passed but the reset check on the netlists, whose
-gate-level run lacked a model of the LVT clock gate that the change stage
-had put in. Commit f424a48 adds the model, and the check passed when run
-again in the same clone, so ``make signoff`` itself ended with a failure of
-that one check. ``signoff/pending`` is empty. The figures against each target, for both grades, are in the
+Every project check of both grades passed in the same run
+(``900mhz: own-checks: PASS`` and ``1ghz: own-checks: PASS``), and sign-off's
+lock check passed in all four configurations. ``signoff/pending`` is empty.
+The figures against each target, for both grades, are in the
 README.
 
 Known limits and estimates
@@ -131,9 +130,6 @@ What was not run
   no antenna rules.
 * The kit has no LVS deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no devices.
-* Sign-off's lock check had nothing to compare in the release clone, which
-  had no lock folder beside it. The project's checkout passed ``signoff
-  lock``.
 * The Murphi models (``make model``) are not part of ``make signoff`` or
   CI and were not run for the release.
 * No simulation of the routed netlists with back-annotated delays was run.

@@ -1268,9 +1268,10 @@ top's own logic is about 1.5 times the plan, mostly in the context match of
 four ports, the 32 landing entries and the spine registers. Neither level
 was padded or cut to reach a size.
 
-The routed layouts of release 1.2 (the release run of commit da22e39,
-``runs/release_1.2.rst``) hold these standard cells, taps and fill aside,
-with the synthesized counts of sign-off's size check beside them:
+The routed layouts of release 1.2 (the release runs of commits da22e39 and
+188efae, which gave the same layouts, ``runs/release_1.2.rst``) hold these
+standard cells, taps and fill aside, with the synthesized counts of
+sign-off's size check beside them:
 
 .. list-table::
    :header-rows: 1

@@ -1,64 +1,56 @@
 Release 1.2 run
 ===============
 
-``make signoff SIGNOFF_FLAGS=--record`` was run at 14:09 in a fresh clone of commit da22e39 with
+``make signoff SIGNOFF_FLAGS=--record`` was run at 18:30 in a fresh clone of commit 188efae with
 an empty build folder. It rebuilt both levels of both grades from the RTL to GDS, side by side,
-and ran the sign-off command in full on each of the four configurations and then the project's
-own checks of each grade. A first start of the same run, at commit 8ba9041, was stopped after
-30 s, before any stage, to give the top configurations twice the tools' time, since the two top
-runs were to share the machine.
+ran the sign-off command in full on each of the four configurations, and then every project
+check of each grade. No commit was changed while it ran. It ended with exit status 0 after
+11,694 s (3 hours 15 minutes)::
 
-The slices' flows and sign-off took 32 minutes for both grades together, and the tops' flows
-and sign-off 2 hours 14 minutes, of which DRC took 7,280 s at the 900 MHz top and 7,285 s at the
-1 GHz top. Two CI trials and the 1 GHz grade's ``make worst-paths`` ran beside them, and
-``make -j2 handoff`` ran beside the tops' DRC.
+  900mhz: own-checks: PASS
+  1ghz: own-checks: PASS
 
-Before the own checks began, the clone was moved forward to commit 5662497, which makes the own
-checks find each grade's sign-off folders (their names had been expanded before the make files
-that set them were read, so every check that reads a sign-off folder would have failed). The
-commits in between change records, documents, CI and report scripts, and none changes the RTL,
-the constraints, the layout stages or what sign-off reads. The clone was moved again to commit
-f424a48 while the own checks ran, after the 1 GHz grade's netlist reset check had failed (see
-below).
+The slices' flows and sign-off took 25 minutes for both grades together, the tops' flows 8
+minutes, and the tops' sign-off 1 hour 57 minutes, of which DRC took 6,347 s at the 900 MHz top
+and 6,373 s at the 1 GHz top. The own checks of both grades took 52 minutes. ``make -j2 handoff
+THREADS=2``, ``make handoff-read``, and the 1 GHz grade's ``make worst-paths`` and ``make
+spine-budgets`` ran in the same clone beside the tops' sign-off.
+
+This run replaces the first release run, of commit da22e39, in which one own check of the 1 GHz
+grade failed on a missing cell model and passed only when run again after the fix (see the last
+section). Between the two commits only the cell models of the gate-level checks, the own
+checks' search for each grade's sign-off folders, records, documents and CI changed. The two
+runs gave the same synthesized netlists and the same routed layouts, byte for byte, at all four
+levels, and the same sign-off figures (see Reproducibility).
 
 Verdicts
 --------
 
 ::
 
-  SIGNOFF PASS iotlb_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-  SIGNOFF PASS iotlb_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
-  SIGNOFF PASS iotlb_slice_1ghz: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-  SIGNOFF PASS iotlb_top_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS iotlb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS iotlb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  SIGNOFF PASS iotlb_slice_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS iotlb_top_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The clone had no lock folder beside it, so sign-off's lock check had nothing to compare there.
-``signoff lock`` in the project's checkout passed (``LOCK PASS``, 0 of 8 locked files missing or
-changed), and so did the lock check of every CI trial's sign-off runs.
+The clone stood where sign-off's lock check finds the locked files, and the check passed in all
+four runs (``PASS  lock  3 of 3 items passed``). The ``record`` check wrote the run's main
+figures to ``runs/signoff.csv``, which came out byte for byte as committed.
 
 Own checks
 ----------
 
-The 900 MHz grade passed every project check (``own-checks: PASS``).
-
-The 1 GHz grade passed every check but one: ``check-reset-xstate-netlist`` failed, because its
-gate-level run found no module for ``ICGx1_ASAP7_75t_L``, the LVT clock gate that the change
-stage had put into the 1 GHz top. The kit ships RVT cell models alone, which the project copies
-for each flavour, and the project models the clock gate cell itself, for RVT only. Commit
-f424a48 models the other flavours from it. The check was then run again in the same clone on
-the same netlists and passed (``check_reset_xstate: PASS no control output unknown after reset``,
-0 unknown outputs). The idle-power and scan-shift checks, which run the same netlists, came
-after the fix in the same run and passed. ``make signoff`` therefore ended with exit status 2
-after 13,075 s (3 hours 38 minutes), on that one check::
-
-  1ghz: own-checks: FAIL check-reset-xstate-netlist
-  900mhz: own-checks: PASS
+Every project check of both grades passed in this one run, ``check-reset-xstate-netlist`` of
+the 1 GHz grade included (``check_reset_xstate: PASS no control output unknown after reset``,
+0 unknown outputs). Every figure that the own checks print equals that of the first release
+run.
 
 ==========================================  ===========================  ===========================
 Check                                       900 MHz grade                1 GHz grade
 ==========================================  ===========================  ===========================
 ``sim`` (12 bench runs, simulator)          12 passed                    12 passed, at 1.0 ns
 ``check-model-figures``                     7 cycles; 3,426 (3,440)      7 cycles; 3,433 (3,440)
-``check-reset-xstate``, RTL and netlists    pass, pass                   pass, pass on the rerun
+``check-reset-xstate``, RTL and netlists    pass, pass                   pass, pass             
 ``check-vt-share``                          0% SLVT                      0% SLVT
 ``check-utilization``                       52.63%                       52.77%
 ``check-channels``                          10.032 um                    10.032 um
@@ -113,21 +105,21 @@ is the same, and the change stage's new gate swap acts only where setup falls sh
 At 1 GHz the top's change stage swapped one clock gate, ``u_rsp_xbar.g_port[1].u_gate.u_icg``,
 to LVT, and ended 1.9 ps short of its 10 ps hold margin, which it reported.
 
+
 Hand-off
 --------
 
-``make -j2 handoff THREADS=2`` ran in the same clone at commit 5662497, beside the tops' DRC,
-and wrote both grades' sets in 990 s. Each manifest names its grade and the commit::
+``make -j2 handoff THREADS=2`` ran in the same clone beside the tops' DRC and wrote both grades'
+sets in 657 s. Each manifest names its grade and the commit::
 
   Auckland-IOTLB hand-off views, 900mhz grade
-  commit 56624972a036551459da9385ff0f98cc4f46ee9f
-  built with uncommitted changes in 1 files:
-     M runs/signoff.csv
+  commit 188efae2c64cc57fb716d8e77ad381235f8c34e1
+  built from a clean tree
 
-and lists 21 files and ``FIGURES.rst`` (``handoff_figures: PASS`` for each grade). The one
-uncommitted file is the sign-off record that the run itself wrote. ``make handoff-read`` then
-read both sets in 1,125 s, at commit f424a48. The abstracts passed against their Liberty views, and every session of flat
-timing passed:
+and lists 21 files and ``FIGURES.rst`` (``handoff_figures: PASS`` for each grade). ``make
+handoff-read`` then read both sets in 1,357 s (``handoff_read: PASS`` for each grade). The
+abstracts passed against their Liberty views, and every session of flat timing passed, with
+the same figures as in the first release run:
 
 =============  =====================  =====================
 Mode, corner   900 MHz, setup / hold  1 GHz, setup / hold
@@ -143,7 +135,8 @@ shift FF       +646.0 / +9.8 ps       +608.9 / +8.1 ps
 Spine timing against the slice budgets
 --------------------------------------
 
-``make GRADE=1ghz spine-budgets`` on the release's routed 1 GHz top gave the top's part of each
+``make GRADE=1ghz spine-budgets`` on the release's routed 1 GHz top (the same report in both
+release runs) gave the top's part of each
 slice interface. Two of them exceed the budgets that were derived from the top of the closure
 run (``runs/grade_1ghz_closure.rst``, step 5), because the top was laid out again on the slice
 that those budgets produced:
@@ -170,7 +163,7 @@ Worst paths of the 1 GHz grade
 
 ``make GRADE=1ghz worst-paths`` timed the sign-off layouts and extractions of this run with the
 grade's constraints. Its worst setup and hold figures equal sign-off's at every level, mode and
-corner, all 24 of them. Each list gives the slack in ps, the end and its start.
+corner, all 24 of them, and its 30 reports are byte for byte those of the first release run. Each list gives the slack in ps, the end and its start.
 
 * Slice, ``func``: setup is bound by the request data into the input register at its 820 ps
   budget, the interface with the longest spine path; hold by the same ports at their 20 ps
@@ -494,6 +487,7 @@ iotlb_top, shift, FF, hold::
   9.6  u_inv.command[33]$_DFF_P_/SI  from  u_req_xbar.g_entry[0].slice_q[2]$_DFFE_PP_
   9.7  g_port[0].u_port_in.stage_data[1]$_DFF_P_  from  tr0_req_data[1]
 
+
 What was not run
 ----------------
 
@@ -505,12 +499,65 @@ What was not run
 * The Murphi models (``make model``) are not part of ``make signoff`` or CI and were not run.
 * No simulation of the routed netlists with back-annotated delays was run.
 
+
 Reproducibility
 ---------------
 
-The release's 1 GHz slice was synthesized to 15,171 cells, where the project's own build had
-given 15,182 cells from inputs whose recorded sums were the same. A fresh synthesis outside both
-folders, and another in a copy of the project's synthesis folder, each gave the release's netlist
-byte for byte. The cause was not found, and the figures of this record come from the clean
-build alone. The 900 MHz top gave the same synthesis count and the same timing at every stage in
-the release run as in the project's own build of the same scripts.
+The two release runs, of commits da22e39 and 188efae, each from a fresh clone with an empty build
+folder, gave byte-identical synthesized netlists (``synth.v``) and routed layouts
+(``7_eco.def``) at all four levels, the same ``report.json`` figures for every configuration
+(all but the simulation's run time), the same own-check figures, the same hand-off reading, and
+byte-identical worst-path and spine-budget reports of the 1 GHz grade.
+
+Before the first release run, the project's own build had given the 1 GHz slice 15,182
+synthesized cells where both clean builds gave 15,171, from inputs whose recorded sums were the
+same. Synthesis of the slice in a third clone with 2, 4 and 8 threads gave the clean netlist
+byte for byte each time, so the thread count is not the cause, and the slice constraints of
+commit fee0667 (before the derived budgets) gave 15,190 cells, so that older file is not it
+either. The main build's netlist was written at 13:43, one minute before the derived budgets
+were committed; a constraint file that changed while that synthesis read it, and was then
+written back, would explain it, but this was not shown. The release figures come from the clean
+builds alone.
+
+First release run, commit da22e39
+---------------------------------
+
+
+``make signoff SIGNOFF_FLAGS=--record`` was run at 14:09 in a fresh clone of commit da22e39 with
+an empty build folder. It rebuilt both levels of both grades from the RTL to GDS, side by side,
+and ran the sign-off command in full on each of the four configurations and then the project's
+own checks of each grade. A first start of the same run, at commit 8ba9041, was stopped after
+30 s, before any stage, to give the top configurations twice the tools' time, since the two top
+runs were to share the machine.
+
+The slices' flows and sign-off took 32 minutes for both grades together, and the tops' flows
+and sign-off 2 hours 14 minutes, of which DRC took 7,280 s at the 900 MHz top and 7,285 s at the
+1 GHz top. Two CI trials and the 1 GHz grade's ``make worst-paths`` ran beside them, and
+``make -j2 handoff`` ran beside the tops' DRC.
+
+Before the own checks began, the clone was moved forward to commit 5662497, which makes the own
+checks find each grade's sign-off folders (their names had been expanded before the make files
+that set them were read, so every check that reads a sign-off folder would have failed). The
+commits in between change records, documents, CI and report scripts, and none changes the RTL,
+the constraints, the layout stages or what sign-off reads. The clone was moved again to commit
+f424a48 while the own checks ran, after the 1 GHz grade's netlist reset check had failed (see
+below).
+
+
+Its four verdicts were the same as above, except that the clone had no lock folder beside it,
+so sign-off's lock check had nothing to compare and was N/A (27 and 28 checks passed). Its
+hand-off ran at commit 5662497 (990 s) and its hand-off reading at commit f424a48 (1,125 s), with
+the same figures as above.
+
+The 1 GHz grade passed every check but one: ``check-reset-xstate-netlist`` failed, because its
+gate-level run found no module for ``ICGx1_ASAP7_75t_L``, the LVT clock gate that the change
+stage had put into the 1 GHz top. The kit ships RVT cell models alone, which the project copies
+for each flavour, and the project models the clock gate cell itself, for RVT only. Commit
+f424a48 models the other flavours from it. The check was then run again in the same clone on
+the same netlists and passed (``check_reset_xstate: PASS no control output unknown after reset``,
+0 unknown outputs). The idle-power and scan-shift checks, which run the same netlists, came
+after the fix in the same run and passed. ``make signoff`` therefore ended with exit status 2
+after 13,075 s (3 hours 38 minutes), on that one check::
+
+  1ghz: own-checks: FAIL check-reset-xstate-netlist
+  900mhz: own-checks: PASS

@@ -59,4 +59,12 @@ release_1.2 (da22e39)         slice    sign-off          +109.1       0         
 release_1.2 (da22e39)         top      sign-off          +47.2        0           +10.1       0           0      6,449
 release_1.2 (da22e39), 1 GHz  slice    sign-off          +12.0        0           +9.3        0           0      2,786
 release_1.2 (da22e39), 1 GHz  top      sign-off          +27.5        0           +8.1        0           0      6,541
+release_1.2 (188efae)         slice    sign-off          +109.1       0           +10.2       0           0      2,763
+release_1.2 (188efae)         top      sign-off          +47.2        0           +10.1       0           0      6,449
+release_1.2 (188efae), 1 GHz  slice    sign-off          +12.0        0           +9.3        0           0      2,786
+release_1.2 (188efae), 1 GHz  top      sign-off          +27.5        0           +8.1        0           0      6,541
 ============================  =======  ================  ===========  ==========  ==========  ==========  =====  ===========
+
+The two release_1.2 runs, of commits da22e39 and 188efae, gave the same layouts byte for byte and
+the same figures; the second is the release run, in which every check of both grades passed
+(``runs/release_1.2.rst``).

@@ -15,27 +15,23 @@ registers in [doc/interface.rst](doc/interface.rst), the hand-off in
 
 <img src="runs/top_routed.png" width="480" alt="The routed top level: eight slices in two rows around the spine">
 
-**Release 1.2 is commit 298497a. Both grades say SIGNOFF PASS at both
-levels, and every project check passes, one check of the 1 GHz grade only on
-a rerun after a fix to its cell models.** The release run of commit da22e39,
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty
-build folder, gave SIGNOFF PASS for the slice and the top of each grade
-(`runs/release_1.2.rst`). Every project check of the 900 MHz grade passed in
-that run. In the 1 GHz grade every project check passed but the reset check
-on the netlists, whose gate-level run lacked a model of the LVT clock gate
-that the change stage had put in; commit f424a48 adds that model, and the
-check passed when run again in the same clone. `signoff/pending` is empty.
-Release 1.2 replaces release 1.1 (commit 2009cf3), adds the 1 GHz grade, and
-changes the RTL of the register file and the response crossbar so that the
-response readies end at flops ([doc/release-1.2.rst](doc/release-1.2.rst)).
+**Release 1.2 is this commit. Both grades say SIGNOFF PASS at both
+levels, and every project check of both grades passes, all in one run.** The
+release run of commit 188efae, `make signoff SIGNOFF_FLAGS=--record` from a
+clean checkout with an empty build folder, gave SIGNOFF PASS for the slice
+and the top of each grade and passed every project check of each grade, and
+`make handoff` and `make handoff-read` passed in the same checkout
+(`runs/release_1.2.rst`). `signoff/pending` is empty. Release 1.2 replaces
+release 1.1 (commit 2009cf3), adds the 1 GHz grade, and changes the RTL of
+the register file and the response crossbar so that the response readies
+end at flops ([doc/release-1.2.rst](doc/release-1.2.rst)).
 
 ## Targets and results
 
-Every figure below comes from the release 1.2 run (`runs/release_1.2.rst`):
-sign-off's figures from the run of commit da22e39, and the project's own
-checks and the hand-off from the same clone at commits 5662497 and f424a48,
-which change no input of the layouts or of sign-off. Both grades share the
-RTL, outlines, floorplan and pins.
+Every figure below comes from the release 1.2 run of commit 188efae
+(`runs/release_1.2.rst`), sign-off's and the project's own checks alike. An
+earlier run of commit da22e39 gave the same layouts, byte for byte, and the
+same figures. Both grades share the RTL, outlines, floorplan and pins.
 
 | Target | Limit | 900 MHz grade | 1 GHz grade | Run |
 |---|---|---|---|---|
@@ -76,7 +72,9 @@ Closed:
   specification, which the locked limits hold as goals.
 - Both grades routed to GDS and signed off in full at both levels, in both
   modes, from a clean checkout with `make signoff`, which runs the two grades
-  side by side and every project check for each.
+  side by side and every project check for each; in the release run of
+  commit 188efae every verdict and every check passed in the one run, which
+  took 3 hours 15 minutes.
 - The 1 GHz grade's closure: release 1.1 timed at 1.0 ns with every failing
   end sorted by cause (`runs/grade_1ghz_baseline.rst`), and the steps that
   closed it (`runs/grade_1ghz_closure.rst`): synthesis at the new period,
@@ -95,10 +93,6 @@ Closed:
 
 Open:
 
-- The 1 GHz grade's `make signoff` did not pass in one run: its netlist
-  reset check failed on a missing cell model and passed on a rerun after the
-  fix (`runs/release_1.2.rst`). A whole run of the fixed commit is still to
-  be made.
 - Hold margins are thin. The 1 GHz grade holds +9.3 ps at the slice and
   +8.1 ps at the top, below the change stage's 10 ps margin, and flat hold
   of the whole block at FF reads +1.8 ps (900 MHz) and +0.7 ps (1 GHz), on
@@ -109,10 +103,11 @@ Open:
   `flush_done` 41 ps over its budget. Flat timing passes, so the sum fits,
   but a second round of derivation is needed for the budgets to bound the
   top again.
-- The main build's 1 GHz slice netlist differed from the clean build's for
-  the same recorded inputs (15,182 against 15,171 synthesized cells); a
-  fresh synthesis reproduced the clean one twice, and the cause was not
-  found. The release figures come from the clean build.
+- The working build's 1 GHz slice netlist differed from the clean builds'
+  for the same recorded inputs (15,182 against 15,171 synthesized cells).
+  Two clean release runs gave the same netlists and layouts byte for byte,
+  and the thread count was ruled out, but the cause was not found. The
+  release figures come from the clean builds.
 - Top mutants 2 and 18 survive sign-off's draw in both grades. The slice
   watch catches both in the project's simulator runs, but sign-off's bench
   may not bind it, because it looks inside the design. The bars are met at
