@@ -13,7 +13,7 @@ the slice's port budgets. Release 1.2 replaces release 1.1.
 Release commit
 ==============
 
-The release commit is this one, which adds the records of the run.
+The release commit is 78f8492, which adds the records of the run.
 ``make signoff SIGNOFF_FLAGS=--record`` was run from a fresh clone of commit
 188efae with an empty build folder. It signed off the four configurations of
 the two grades and ran every project check of each grade, all passing, in

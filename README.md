@@ -15,7 +15,7 @@ registers in [doc/interface.rst](doc/interface.rst), the hand-off in
 
 <img src="runs/top_routed.png" width="480" alt="The routed top level: eight slices in two rows around the spine">
 
-**Release 1.2 is this commit. Both grades say SIGNOFF PASS at both
+**Release 1.2 is commit 78f8492. Both grades say SIGNOFF PASS at both
 levels, and every project check of both grades passes, all in one run.** The
 release run of commit 188efae, `make signoff SIGNOFF_FLAGS=--record` from a
 clean checkout with an empty build folder, gave SIGNOFF PASS for the slice
