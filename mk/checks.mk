@@ -292,6 +292,19 @@ spine-budgets:
 	@grep "^spine_budgets:" $(CHECKS_DIR)/spine_budgets.log
 	@cat $(CHECKS_DIR)/spine_budgets.txt
 
+# Worst slack of the routed slice at each group of its port budgets, at the slow corner, on
+# sign-off's layout with the grade's constraints; BUDGET_TRY="group=ps ..." times the same layout
+# again with other budgets, to judge a new derivation. A report for the records, not a check.
+.PHONY: budget-groups
+budget-groups:
+	@mkdir -p $(CHECKS_DIR)
+	@REPORT_ODB=$(SLICE_SIGNOFF_OUT)/layout/final.odb REPORT_LIBS="$(KIT_LIBS_SS)" \
+	  REPORT_SPEF=$(SLICE_SIGNOFF_OUT)/parasitics/SS.spef REPORT_SDC=$(SLICE_SDC) REPORT_OUT=$(CHECKS_DIR)/budget_groups.txt \
+	  BUDGET_TRY="$(BUDGET_TRY)" $(OPENROAD) -threads 1 scripts/report_budget_groups.tcl > $(CHECKS_DIR)/budget_groups.log 2>&1 \
+	  || { grep "^budget_groups:" $(CHECKS_DIR)/budget_groups.log; \
+	       grep -q "^budget_groups: FAIL" $(CHECKS_DIR)/budget_groups.log || tail -5 $(CHECKS_DIR)/budget_groups.log; exit 1; }
+	@grep "^budget_groups:" $(CHECKS_DIR)/budget_groups.log
+
 # Every failing setup end of each level and of the whole block flat, in the functional mode at the
 # slow corner, sorted by cause. A report for the run records, not a check. It reads sign-off's
 # layouts, or with FAILING_FLOW=1 the change stage's own database, netlist and extraction, which
