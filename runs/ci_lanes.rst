@@ -189,3 +189,10 @@ time at 919 s. The other lanes took 530 s (top bench), 627 s (slice mutants), 58
 and the checks after it) and about 759 s (lane 5, with 193 s for the placed top and slice views,
 then the top early check of the 900 MHz grade and its followers, 395 s, beside the 1 GHz top's,
 332 s).
+
+A fourth trial, of commit 3201549, which names the release 1.2 commit, ran the same way on an
+idle machine and passed all 23 checks in 897 s (14 minutes 57 seconds). The top's mutant draw set
+the time at 891 s. The other lanes took 537 s (top bench), 595 s (slice mutants), 507 s (slice
+bench, then 41 s for the bench in the project's simulator and a few seconds for the checks after
+it), and lane 5 ran the placed top and slice views in 196 s, then the 900 MHz top's early check
+(264 s) and its followers beside the 1 GHz top's (333 s).

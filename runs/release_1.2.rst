@@ -158,6 +158,29 @@ on the same wires, passes in both modes at SS and FF. The budgets of ``req_valid
 slice outputs other than the responses are therefore no longer a bound that the top keeps; this
 is listed in the README.
 
+A second round of derivation, from the release's top by the same rule (the top's part plus 5%,
+rounded up to 10 ps), gives ``req_valid`` 590 ps, ``req_data`` 810, levels 390, words 660,
+responses 730 and other outputs 660. ``make GRADE=1ghz budget-groups`` (commit 2f2f04f) timed the
+release's 1 GHz slice at SS, from this run's sign-off layout and extraction, first with its own
+constraints and then with the second round's budgets in their place (``BUDGET_TRY``):
+
+=============  =============  ==============  ==========================================
+Group          Round 1 slack  Round 2 slack   Worst end, round 2
+=============  =============  ==============  ==========================================
+``req_valid``  +36.5 ps       +6.5 ps         ``u_root_gate.u_icg/ENA``
+``req_data``   +12.0 ps       +22.0 ps        ``u_in.input_data[59]``
+levels         +52.3 ps       +42.3 ps        ``u_root_gate.u_icg/ENA`` from ``flush_mask[0]``
+words          +105.8 ps      +145.8 ps       ``u_sweep.range_vpn_seen[33]``
+responses      +57.3 ps       +67.3 ps        ``rsp_data[34]``
+other outputs  +108.5 ps      +28.5 ps        ``scan_out[11]``
+=============  =============  ==============  ==========================================
+
+So the released slice meets the second round's budgets in every group, and the released top's
+part of each path lies inside them by construction: on the released layouts the second round
+bounds both levels. Adopting it changes the slice's constraints, and with them its synthesis and
+layout, so the 1 GHz grade would have to be built and signed off again; release 1.2 keeps the
+first round.
+
 Worst paths of the 1 GHz grade
 ------------------------------
 

@@ -89,7 +89,8 @@ Closed:
   the same list; CI checks the list against the settings.
 - CI covers both grades: the early sign-off of the 1 GHz levels reads the
   placed layouts and slice views of the 900 MHz lane. The last trial passed
-  23 checks in 925 s in a fresh clone of commit 0252865 (`runs/ci_lanes.rst`).
+  23 checks in 897 s in a fresh clone of commit 3201549
+  (`runs/ci_lanes.rst`).
 
 Open:
 
