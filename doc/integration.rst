@@ -477,7 +477,10 @@ Open items
   may not look inside the design (``runs/bench_mutants.rst``).
 * In the 1 GHz grade the top's part of the ``req_valid`` and ``flush_done``
   paths is over the slice's budget by 0.1 and 41 ps. Flat timing of the
-  whole block passes, so the sum fits.
+  whole block passes, so the sum fits, and a second round of budgets,
+  derived from the released top, is met by the released slice in every
+  group (``runs/release_1.2.rst``). The hand-off's views are those of the
+  routed layouts and do not depend on the budgets.
 * Flat hold at FF is +1.8 ps (900 MHz) and +0.7 ps (1 GHz), on input port
   paths at their 0 ps minimum delay. Keep the chip's own hold margin at the
   translation ports.

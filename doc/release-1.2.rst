@@ -107,7 +107,10 @@ Known limits and estimates
 * On the release's 1 GHz top, the top's part of the ``req_valid`` path is
   0.1 ps over its slice budget and that of ``flush_done`` 41 ps over it.
   Each level meets its own constraints and flat timing passes, so the sum
-  fits, but those two budgets no longer bound the top.
+  fits, but those two budgets no longer bound the top. A second round of
+  budgets, derived from the release's top, is met by the released slice in
+  every group (``runs/release_1.2.rst``); it is not in this release's
+  constraints.
 * Four of sign-off's 30 mutants over all modules survive at the top and
   three at the slice, in both grades, against a bar of 26; in control logic
   one of 20 at the top and three at the slice. Top mutants 2 and 18 are

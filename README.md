@@ -101,9 +101,12 @@ Open:
   another reference register than sign-off's top does.
 - The 1 GHz slice budgets were derived from the top of the closure run. On
   the release's top, the top's part of `req_valid` is 0.1 ps and that of
-  `flush_done` 41 ps over its budget. Flat timing passes, so the sum fits,
-  but a second round of derivation is needed for the budgets to bound the
-  top again.
+  `flush_done` 41 ps over its budget. Flat timing passes, so the sum fits.
+  A second round, derived from the release's top, is met by the released
+  slice in every group (worst +6.5 ps at `req_valid`, `make budget-groups`)
+  and by the top by construction (`runs/release_1.2.rst`), but it is not in
+  the constraints: adopting it means building and signing off the 1 GHz
+  grade again.
 - The working build's 1 GHz slice netlist differed from the clean builds'
   for the same recorded inputs (15,182 against 15,171 synthesized cells).
   Two clean release runs gave the same netlists and layouts byte for byte,
