@@ -41,7 +41,7 @@ Changes since release 1.1
   The ready pins now end at flops. Hit latency and lookup rate are
   unchanged.
 * The change stage gives a clock gate whose enable falls short of its setup
-  margin the LVT gate of its size. One gate of the 1 GHz top took it.
+  margin the LVT gate of its size. Two gates of the 1 GHz top took it.
 * The top's bump points are written from the grid's settings into
   ``signoff/iotlb_top.bumps.toml``, which both grades' configurations read.
 * ``make signoff`` signs off both grades side by side, and ``make handoff``

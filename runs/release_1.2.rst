@@ -102,8 +102,10 @@ DRC, LVS, routing                          clean                clean
 The 900 MHz slice gave the same figures as in release 1.1, since no change reaches it: its RTL
 is the same, and the change stage's new gate swap acts only where setup falls short. The 900 MHz top was laid out again on the new RTL: setup rose from +43.3 to
 +47.2 ps, hold stayed at +10.1 ps, and the top's own routed cells rose from 38,810 to 38,984.
-At 1 GHz the top's change stage swapped one clock gate, ``u_rsp_xbar.g_port[1].u_gate.u_icg``,
-to LVT, and ended 1.9 ps short of its 10 ps hold margin, which it reported.
+At 1 GHz the top's change stage swapped two clock gates to LVT,
+``g_port[0].u_port_in.u_stage_gate.u_icg`` and ``u_rsp_xbar.g_port[1].u_gate.u_icg`` (an earlier
+version of this record named only the second; the change stage's log of both release runs names
+both), and ended 1.9 ps short of its 10 ps hold margin, which it reported.
 
 
 Hand-off

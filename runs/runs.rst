@@ -63,6 +63,8 @@ release_1.2 (188efae)         slice    sign-off          +109.1       0         
 release_1.2 (188efae)         top      sign-off          +47.2        0           +10.1       0           0      6,449
 release_1.2 (188efae), 1 GHz  slice    sign-off          +12.0        0           +9.3        0           0      2,786
 release_1.2 (188efae), 1 GHz  top      sign-off          +27.5        0           +8.1        0           0      6,541
+grade_1ghz_budgets_round2     slice    change stage      +15.7        0           +10.1       not read    0      not read
+grade_1ghz_budgets_round2     top      change stage      +23.3        0           +9.1        not read    0      not read
 ============================  =======  ================  ===========  ==========  ==========  ==========  =====  ===========
 
 The two release_1.2 runs, of commits da22e39 and 188efae, gave the same layouts byte for byte and

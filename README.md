@@ -104,9 +104,11 @@ Open:
   `flush_done` 41 ps over its budget. Flat timing passes, so the sum fits.
   A second round, derived from the release's top, is met by the released
   slice in every group (worst +6.5 ps at `req_valid`, `make budget-groups`)
-  and by the top by construction (`runs/release_1.2.rst`), but it is not in
-  the constraints: adopting it means building and signing off the 1 GHz
-  grade again.
+  and by the top by construction. A trial build with it closed both levels
+  at the change stage (slice +15.7 ps, top +23.3 ps setup) with the top's
+  part of every path inside it (`runs/grade_1ghz_budgets_round2.rst`). It is
+  not in the constraints: adopting it means building and signing off the
+  1 GHz grade again.
 - The working build's 1 GHz slice netlist differed from the clean builds'
   for the same recorded inputs (15,182 against 15,171 synthesized cells).
   Two clean release runs gave the same netlists and layouts byte for byte,
