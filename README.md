@@ -98,7 +98,12 @@ Open:
   +8.1 ps at the top, below the change stage's 10 ps margin, and flat hold
   of the whole block at FF reads +1.8 ps (900 MHz) and +0.7 ps (1 GHz), on
   input port paths whose 0 ps minimum delay the flat session counts from
-  another reference register than sign-off's top does.
+  another reference register than sign-off's top does. At the 1 GHz top,
+  hold repair reached +10.1 ps by its own estimate before the 99 new
+  buffers were placed and routed, and the routed result read +8.1 ps
+  (the change stage's log); a repair aim above the margin that the stage
+  checks would leave room for that loss, but it changes the layout and was
+  not tried.
 - The 1 GHz slice budgets were derived from the top of the closure run. On
   the release's top, the top's part of `req_valid` is 0.1 ps and that of
   `flush_done` 41 ps over its budget. Flat timing passes, so the sum fits.
