@@ -161,4 +161,5 @@ design file and sign-off configurations (`signoff/iotlb_slice_1ghz.toml`,
 | `make worst-paths` | The ten worst setup and hold ends of each level, mode and corner on sign-off's layout |
 | `make failing-ends` | Every failing setup end of each level and flat, by cause (`FAILING_FLOW=1` reads the change stage's databases) |
 | `make spine-budgets` | The top's part of each slice interface on the routed top, from which the slice budgets of the 1 GHz grade are derived |
+| `make budget-groups` | The routed slice's worst slack at each group of its port budgets; with `BUDGET_TRY="group=ps ..."` the same layout timed with other budgets, to judge a new derivation |
 | `make bump-sources`, `make check-bump-sources` | The bump points of the top's sign-off configurations, written from the grid's settings, and the check that the committed list matches them |
