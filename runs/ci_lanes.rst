@@ -196,3 +196,6 @@ the time at 891 s. The other lanes took 537 s (top bench), 595 s (slice mutants)
 bench, then 41 s for the bench in the project's simulator and a few seconds for the checks after
 it), and lane 5 ran the placed top and slice views in 196 s, then the 900 MHz top's early check
 (264 s) and its followers beside the 1 GHz top's (333 s).
+
+A fifth trial, of commit e86152a, which adds ``make budget-groups`` to the make files, passed
+all 23 checks in 884 s on an idle machine; the top's mutant draw set the time at 879 s.

@@ -89,7 +89,7 @@ Closed:
   the same list; CI checks the list against the settings.
 - CI covers both grades: the early sign-off of the 1 GHz levels reads the
   placed layouts and slice views of the 900 MHz lane. The last trial passed
-  23 checks in 897 s in a fresh clone of commit 3201549
+  23 checks in 884 s in a fresh clone of commit e86152a
   (`runs/ci_lanes.rst`).
 
 Open:
