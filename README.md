@@ -21,7 +21,9 @@ release run of commit 188efae, `make signoff SIGNOFF_FLAGS=--record` from a
 clean checkout with an empty build folder, gave SIGNOFF PASS for the slice
 and the top of each grade and passed every project check of each grade, and
 `make handoff` and `make handoff-read` passed in the same checkout
-(`runs/release_1.2.rst`). `signoff/pending` is empty. Release 1.2 replaces
+(`runs/release_1.2.rst`). The commits after the release add records, a
+report target (`make budget-groups`) and its script, and change no input of
+the layouts or of sign-off. `signoff/pending` is empty. Release 1.2 replaces
 release 1.1 (commit 2009cf3), adds the 1 GHz grade, and changes the RTL of
 the register file and the response crossbar so that the response readies
 end at flops ([doc/release-1.2.rst](doc/release-1.2.rst)).
