@@ -1,0 +1,99 @@
+{
+  "top": "iotlb_top",
+  "files": [
+    "rtl/iotlb_pkg.sv",
+    "rtl/iotlb_sync.sv",
+    "rtl/iotlb_cdc.sv",
+    "rtl/iotlb_apb.sv",
+    "rtl/iotlb_clock_gate.sv",
+    "rtl/iotlb_ctx.sv",
+    "rtl/iotlb_inv.sv",
+    "rtl/iotlb_port_in.sv",
+    "rtl/iotlb_ptw_if.sv",
+    "build/eco/src/rtl/iotlb_regs.sv",
+    "rtl/iotlb_req_xbar.sv",
+    "rtl/iotlb_reset_sync.sv",
+    "rtl/iotlb_rsp_xbar.sv",
+    "rtl/iotlb_range_match.sv",
+    "rtl/iotlb_missq.sv",
+    "rtl/iotlb_slice_in.sv",
+    "rtl/iotlb_sram_256x64.sv",
+    "rtl/iotlb_slice_pipe.sv",
+    "rtl/iotlb_slice_state.sv",
+    "rtl/iotlb_sweep.sv",
+    "rtl/iotlb_slice.sv",
+    "rtl/iotlb_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "iotlb_tb",
+    "files": [
+      "build/eco/src/tb/iotlb_page_table.sv",
+      "build/eco/src/tb/iotlb_tb.sv"
+    ],
+    "inc": [
+      "build/eco/src/tb"
+    ],
+    "data": [
+      "tests/cases/page_table_vectors.txt"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=hit_latency +seed=1",
+      "+test=workload +seed=1",
+      "+test=walks +seed=2",
+      "+test=invalidate +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=apb +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=apb_reset +seed=7",
+      "+test=min_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=review +seed=9",
+      "+test=random +seed=10",
+      "+test=array +seed=11"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/iotlb_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "iotlb_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/iotlb_top.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
