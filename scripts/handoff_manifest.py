@@ -37,6 +37,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
     parser.add_argument("--grade", required=True, help="speed grade, as the core clock's frequency")
+    parser.add_argument("--eco", help="name of the ECO that the top's views carry")
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
 
@@ -51,8 +52,10 @@ def main():
         print("handoff: FAIL missing or empty: %s" % " ".join(missing))
         return 1
 
-    lines = ["Auckland-IOTLB hand-off views, %s grade" % args.grade, "",
-             "commit %s" % commit]
+    title = "Auckland-IOTLB hand-off views, %s grade" % args.grade
+    if args.eco:
+        title += ", top level with the %s ECO" % args.eco
+    lines = [title, "", "commit %s" % commit]
     if changes:
         lines.append("built with uncommitted changes in %d files:" % len(changes))
         lines += ["  " + change for change in changes]
@@ -60,6 +63,9 @@ def main():
         lines.append("built from a clean tree")
     lines.append("")
     lines += NOTES
+    if args.eco:
+        lines.append("The top-level views come from the routed top after the %s ECO. The slice" % args.eco)
+        lines.append("views are unchanged, because the ECO changes the top level only.")
     lines.append("")
     lines.append("%-28s %12s  %s" % ("file", "bytes", "sha256"))
     for name in sorted(args.files):
@@ -69,8 +75,9 @@ def main():
 
     with open(os.path.join(args.dir, "MANIFEST"), "w") as manifest:
         manifest.write("\n".join(lines) + "\n")
-    print("handoff: MANIFEST of %d files from commit %s%s" % (
-        len(args.files), commit[:7], ", with uncommitted changes" if changes else ""))
+    print("handoff: MANIFEST of %d files from commit %s%s%s" % (
+        len(args.files), commit[:7], ", with the %s ECO" % args.eco if args.eco else "",
+        ", with uncommitted changes" if changes else ""))
     return 0
 
 
