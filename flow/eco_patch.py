@@ -134,8 +134,8 @@ base_drivers = drivers_of(base_cells, base_ports)
 new_drivers = drivers_of(new_cells, new_ports)
 
 
-# Each cell's output as a Python expression over its input pins, on 64-bit words of patterns
-MASK = (1 << 64) - 1
+# Each cell's output as a Python expression over its input pins. A signal is one integer whose bits
+# are the patterns, and the result is cut to the patterns' width.
 compiled = {}
 
 
@@ -154,43 +154,82 @@ def evaluator(master, pin):
     return compiled[key]
 
 
+def boundary_key(net, drivers, cells):
+    if re.fullmatch(r"\d+'[bh]0+", net):
+        return "const:0"
+    if re.fullmatch(r"\d+'[bh]0*1", net):
+        return "const:1"
+    if net not in drivers:
+        return "undriven:" + net
+    kind, name, pin = drivers[net]
+    if kind == "port":
+        return "port:" + name
+    if is_boundary(cells[name][0]):
+        return f"reg:{name}/{pin}"
+    return None
+
+
 # Registers compare by their next state on 256 random patterns given to every boundary signal,
 # keyed by the register or port that drives it, so that restructured but equal cones match.
-boundary_words = {}
+WIDTH = 256
+MASK = (1 << WIDTH) - 1
 
 
-def boundary_word(key):
-    if key not in boundary_words:
-        digest = hashlib.sha256(key.encode()).digest()
-        boundary_words[key] = tuple(int.from_bytes(digest[8 * index:8 * index + 8], "little") for index in range(4))
-    return boundary_words[key]
+def random_word(key):
+    return int.from_bytes(hashlib.sha256(key.encode()).digest(), "little")
 
 
-def value(net, cells, drivers, memo):
+def value(net, cells, drivers, memo, word=random_word, mask=MASK):
     if net in memo:
         if memo[net] is None:
             fail(f"combinational loop at {net}")
         return memo[net]
-    if re.fullmatch(r"\d+'[bh]0+", net):
-        return (0, 0, 0, 0)
-    if re.fullmatch(r"\d+'[bh]0*1", net):
-        return (MASK,) * 4
-    if net not in drivers:
-        return boundary_word("undriven:" + net)
+    key = boundary_key(net, drivers, cells)
+    if key is not None:
+        return 0 if key == "const:0" else mask if key == "const:1" else word(key)
     kind, name, pin = drivers[net]
-    if kind == "port":
-        return boundary_word("port:" + name)
     master, connections = cells[name]
-    if is_boundary(master):
-        return boundary_word(f"reg:{name}/{pin}")
     memo[net] = None
-    inputs = {input_pin: value(input_net, cells, drivers, memo) for input_pin, input_net in connections.items()
+    inputs = {input_pin: value(input_net, cells, drivers, memo, word, mask) for input_pin, input_net in connections.items()
               if directions[master].get(input_pin) == "input"}
-    code = evaluator(master, pin)
-    result = tuple(eval(code, {"MASK": MASK}, {"values": {key: word[index] for key, word in inputs.items()}}) & MASK
-                   for index in range(4))
+    result = eval(evaluator(master, pin), {"MASK": mask}, {"values": inputs}) & mask
     memo[net] = result
     return result
+
+
+def support(net, cells, drivers, memo):
+    if net in memo:
+        return memo[net]
+    key = boundary_key(net, drivers, cells)
+    if key is not None:
+        return frozenset() if key.startswith("const:") else frozenset([key])
+    kind, name, pin = drivers[net]
+    master, connections = cells[name]
+    memo[net] = frozenset()
+    result = frozenset().union(*[support(input_net, cells, drivers, memo) for input_pin, input_net in connections.items()
+                                 if directions[master].get(input_pin) == "input"])
+    memo[net] = result
+    return result
+
+
+# Two nets are the same function only if they read the same boundary signals and agree on every
+# assignment of them. Up to 20 signals are enumerated; nets with more are never taken as equal.
+def exhaustively_equal(first, first_cells, first_drivers, second, second_cells, second_drivers):
+    names = support(first, first_cells, first_drivers, {})
+    if names != support(second, second_cells, second_drivers, {}) or len(names) > 20:
+        return False
+    size = 1 << len(names)
+    mask = (1 << size) - 1
+    words = {}
+    for index, name in enumerate(sorted(names)):
+        block = ((1 << (1 << index)) - 1) << (1 << index)
+        period = 1 << (index + 1)
+        pattern = 0
+        for start in range(0, size, period):
+            pattern |= block << start
+        words[name] = pattern & mask
+    return value(first, first_cells, first_drivers, {}, words.get, mask) == \
+        value(second, second_cells, second_drivers, {}, words.get, mask)
 
 
 def register_inputs(master, connections):
@@ -199,7 +238,7 @@ def register_inputs(master, connections):
 
 
 def agreement(first, second):
-    return sum(bin(MASK ^ (a ^ b)).count("1") for a, b in zip(first, second)) / 256.0
+    return bin(MASK ^ (first ^ second)).count("1") / WIDTH
 
 
 # A register whose next state is the base's exact complement would need its readers inverted,
@@ -242,18 +281,30 @@ for pattern in args.expect:
 
 
 # Copy each changed or new register's fan-in cone down to registers, macros and ports.
-# A net of the cone whose value equals a net of the base that the layout still holds is taken from
-# the layout, so that only the changed logic is copied. Values with fewer than 16 ones or zeros in
-# the 256 patterns, such as an address decode, are copied rather than matched, since the patterns
-# cannot tell them apart.
+# A net of the cone whose function equals that of a net of the base that the layout still holds is
+# taken from the layout, so that only the changed logic is copied. The random patterns propose the
+# pairs, and only pairs proved equal on every assignment of their inputs are taken: an address
+# decode, for one, is 0 on every random pattern.
 layout_text = open(args.layout).read()
 layout_nets = set(net.strip().lstrip("\\") for net in re.findall(r"\.\w+\s*\(\s*(\\\S+\s|[^(){},]*?)\s*\)", layout_text))
 shared_nets = {}
 for net, word in base_memo.items():
-    ones = sum(bin(part).count("1") for part in word)
-    if 16 <= ones <= 240 and net in layout_nets and base_drivers.get(net, ("port",))[0] == "cell":
-        shared_nets.setdefault(word, net)
+    if word is not None and net in layout_nets and base_drivers.get(net, ("port",))[0] == "cell":
+        shared_nets.setdefault(word, []).append(net)
 print(f"{TAG}: {len(shared_nets)} values of the base can be taken from the layout")
+proposed = 0
+refused = 0
+
+
+def shared_net(net):
+    global proposed, refused
+    for candidate in shared_nets.get(new_memo.get(net), []):
+        proposed += 1
+        if exhaustively_equal(net, new_cells, new_drivers, candidate, base_cells, base_drivers):
+            return candidate
+        refused += 1
+    return None
+
 
 cone = set()
 boundary = {}
@@ -262,9 +313,9 @@ boundary = {}
 def collect(net, root=False):
     if re.fullmatch(r"\d+'[bh][0-9a-f]+", net):
         fail(f"constant {net} in a cone, which this patch does not take")
-    word = new_memo.get(net)
-    if not root and word in shared_nets:
-        boundary[net] = ("layout", shared_nets[word], "")
+    match = None if root else shared_net(net)
+    if match is not None:
+        boundary[net] = ("layout", match, "")
         return
     kind, name, pin = new_drivers[net]
     if kind == "port":
@@ -289,6 +340,7 @@ for name in changed + added:
     master, connections = new_cells[name]
     for pin, net in register_inputs(master, connections).items():
         collect(net, root=True)
+print(f"{TAG}: {proposed - refused} nets of the layout taken after proof, {refused} proposed by the patterns refused")
 print(f"{TAG}: the cones hold {len(cone)} cells and reach {len(boundary)} boundary signals")
 
 # write the patch

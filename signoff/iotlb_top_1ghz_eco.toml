@@ -42,25 +42,29 @@ to_ns = "full_end_ns"
 [frozen]
 start = "build/1ghz/iotlb_top/7_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The patch stage removes the 48 cells that built the old next state of the changed registers and
+# The power layers above the signal routing stay as they were, wires and vias alike; M1 and V1 take
+# the new cells' pin vias.
+layers = ["M8", "V8", "M9"]
+# The patch stage removes the 49 cells that built the old next state of the changed registers and
 # now drive nothing (build/1ghz/iotlb_top_eco/reports/8_fault_log.removed.txt), and adds the
 # register of the new More bit, which is a new sink of the core clock tree.
 except = [
-  "_40150_", "_40151_", "_40152_", "_40153_", "_40744_", "_40746_", "_40747_", "_40748_",
-  "_40749_", "_40750_", "_40751_", "_40752_", "_40753_", "_40754_", "_40755_", "_40756_",
-  "_40757_", "_40758_", "_40759_", "_40760_", "_40761_", "_40762_", "_40763_", "_40764_",
-  "_40765_", "_40766_", "_40767_", "_40768_", "_40769_", "_40770_", "_40771_", "_40772_",
-  "_40773_", "_40774_", "_40775_", "_40776_", "_40777_", "_40778_", "_40779_", "_40780_",
-  "_40781_", "_40782_", "_40783_", "_40784_", "_40785_", "_40786_", "_40787_", "rebuffer8493",
+  "_40150_", "_40151_", "_40152_", "_40153_", "_40741_", "_40742_", "_40744_", "_40746_",
+  "_40747_", "_40748_", "_40749_", "_40750_", "_40751_", "_40752_", "_40753_", "_40754_",
+  "_40755_", "_40756_", "_40757_", "_40758_", "_40759_", "_40760_", "_40761_", "_40762_",
+  "_40763_", "_40764_", "_40765_", "_40766_", "_40767_", "_40768_", "_40769_", "_40770_",
+  "_40771_", "_40772_", "_40773_", "_40774_", "_40775_", "_40776_", "_40777_", "_40778_",
+  "_40779_", "_40780_", "_40781_", "_40782_", "_40784_", "_40785_", "_40786_", "_40787_",
+  "rebuffer8493",
   "u_regs.log_more$_DFFE_PP_",
 ]
 reason = "the fault log's old next-state logic is swept after the patch, and the More bit is a new register on the core clock"
 
-# The patch copies 57 gates and one register from the patched RTL's synthesis, and the stage may
+# The patch copies 61 gates and one register from the patched RTL's synthesis, and the stage may
 # add buffers where the copy breaks a slew or load limit: at most a quarter more cells.
 [[goal]]
 figure = "cells_added"
-max = 72
+max = 78
 
 [[goal]]
 figure = "cells_moved"

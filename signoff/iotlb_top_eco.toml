@@ -42,26 +42,29 @@ to_ns = "full_end_ns"
 [frozen]
 start = "build/iotlb_top/7_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The patch stage removes the 50 cells that built the old next state of the changed registers and
+# The power layers above the signal routing stay as they were, wires and vias alike; M1 and V1 take
+# the new cells' pin vias.
+layers = ["M8", "V8", "M9"]
+# The patch stage removes the 52 cells that built the old next state of the changed registers and
 # now drive nothing (build/iotlb_top_eco/reports/8_fault_log.removed.txt), and adds the register
 # of the new More bit, which is a new sink of the core clock tree.
 except = [
-  "_39297_", "_39298_", "_39299_", "_39300_", "_39811_", "_39817_", "_39818_", "_39819_",
-  "_39820_", "_39821_", "_39822_", "_39823_", "_39824_", "_39825_", "_39826_", "_39827_",
-  "_39828_", "_39829_", "_39830_", "_39831_", "_39832_", "_39833_", "_39834_", "_39835_",
-  "_39836_", "_39837_", "_39838_", "_39839_", "_39840_", "_39841_", "_39842_", "_39843_",
-  "_39844_", "_39845_", "_39846_", "_39847_", "_39848_", "_39849_", "_39850_", "_39851_",
-  "_39852_", "_39853_", "_39854_", "_39855_", "_39856_", "_39857_", "_39858_", "_39859_",
-  "rebuffer8827", "rebuffer8925",
+  "_39297_", "_39298_", "_39299_", "_39300_", "_39811_", "_39812_", "_39814_", "_39815_",
+  "_39817_", "_39819_", "_39820_", "_39821_", "_39822_", "_39823_", "_39824_", "_39825_",
+  "_39826_", "_39827_", "_39828_", "_39829_", "_39830_", "_39831_", "_39832_", "_39833_",
+  "_39834_", "_39835_", "_39836_", "_39837_", "_39838_", "_39839_", "_39840_", "_39841_",
+  "_39842_", "_39843_", "_39844_", "_39845_", "_39846_", "_39847_", "_39848_", "_39849_",
+  "_39850_", "_39851_", "_39852_", "_39853_", "_39854_", "_39855_", "_39856_", "_39857_",
+  "_39858_", "_39859_", "rebuffer8827", "rebuffer8925",
   "u_regs.log_more$_DFFE_PP_",
 ]
 reason = "the fault log's old next-state logic is swept after the patch, and the More bit is a new register on the core clock"
 
-# The patch copies 58 gates and one register from the patched RTL's synthesis, and the stage may
+# The patch copies 61 gates and one register from the patched RTL's synthesis, and the stage may
 # add buffers where the copy breaks a slew or load limit: at most a quarter more cells.
 [[goal]]
 figure = "cells_added"
-max = 74
+max = 78
 
 [[goal]]
 figure = "cells_moved"
