@@ -7,6 +7,7 @@ SIM_THREADS := 4
 design_list = $(shell python3 -c 'import json; d = json.load(open("$(TOP_DESIGN)")); print(" ".join($(1)))')
 SIM_RTL := $(call design_list,d["files"])
 SIM_BENCH := $(call design_list,d["bench"]["files"])
+SIM_INCLUDE := $(call design_list,d["bench"]["inc"])
 SIM_MODELS_BENCH := $(sort $(wildcard sim/*.v sim/*.sv))
 
 # The slice watch looks inside the design, which the sign-off bench may not, so only these runs bind it.
@@ -18,14 +19,15 @@ VERILATOR_DIR := $(SIM_DIR)/verilator
 VERILATOR_BENCH := $(VERILATOR_DIR)/Viotlb_tb
 POPPY_DIR := $(SIM_DIR)/poppy
 
-$(SIM_DIR)/files.f: $(TOP_DESIGN) tools/sim.mk
+# Rewrite the list only when it changes, because the base and ECO design files of a grade share this folder.
+$(SIM_DIR)/files.f: $(TOP_DESIGN) tools/sim.mk FORCE
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' $(SIM_FILES) > $@
+	@printf '%s\n' $(SIM_FILES) | cmp -s - $@ || printf '%s\n' $(SIM_FILES) > $@
 
-$(VERILATOR_BENCH): $(SIM_DIR)/files.f $(SIM_FILES) tb/iotlb_tb_tests.svh
+$(VERILATOR_BENCH): $(SIM_DIR)/files.f $(SIM_FILES) $(firstword $(SIM_INCLUDE))/iotlb_tb_tests.svh
 	@echo "sim: building the testbench in Verilator"
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-INITIALDLY \
-	  --top-module iotlb_tb -Itb --timescale 1ns/1ps -j $(SIM_THREADS) \
+	  --top-module iotlb_tb $(addprefix -I,$(SIM_INCLUDE)) --timescale 1ns/1ps -j $(SIM_THREADS) \
 	  -Mdir $(VERILATOR_DIR) -f $(SIM_DIR)/files.f > $(VERILATOR_DIR).build.log 2>&1 \
 	  || { tail -30 $(VERILATOR_DIR).build.log; exit 1; }
 
@@ -58,7 +60,7 @@ sim: $(SIM_DIR)/files.f
 	  seed=$$(echo $$args | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
 	  start=""; case "$$args" in *rand+reset*) start="-initreg random:$$seed";; esac; \
 	  echo "sim: $$args"; \
-	  poppy sim -f $(SIM_DIR)/files.f -Itb --top iotlb_tb --timescale 1ns/1ps --seed $${seed:-1} \
+	  poppy sim -f $(SIM_DIR)/files.f $(addprefix -I,$(SIM_INCLUDE)) --top iotlb_tb --timescale 1ns/1ps --seed $${seed:-1} \
 	    --threads $(SIM_THREADS) --cache $(POPPY_DIR)/cache $$start $$args \
 	    > $(POPPY_DIR)/runs/$$name.log 2>&1; status=$$?; \
 	  grep -E "^(FIGURE|ERROR|slice watch:)" $(POPPY_DIR)/runs/$$name.log | head -14; \
@@ -79,7 +81,7 @@ sim-one: $(SIM_DIR)/files.f $(if $(filter verilator,$(ENGINE)),$(VERILATOR_BENCH
 ifeq ($(ENGINE),verilator)
 	$(VERILATOR_BENCH) +test=$(TEST) +seed=$(SEED) $(BENCH_PERIOD) $(EXTRA) | tee $(SIM_DIR)/one/$(TEST)_$(SEED).log
 else
-	poppy sim -f $(SIM_DIR)/files.f -Itb --top iotlb_tb --timescale 1ns/1ps --seed $(SEED) \
+	poppy sim -f $(SIM_DIR)/files.f $(addprefix -I,$(SIM_INCLUDE)) --top iotlb_tb --timescale 1ns/1ps --seed $(SEED) \
 	  --threads $(SIM_THREADS) --cache $(POPPY_DIR)/cache +test=$(TEST) +seed=$(SEED) $(BENCH_PERIOD) $(EXTRA) \
 	  | tee $(SIM_DIR)/one/$(TEST)_$(SEED).log
 endif
