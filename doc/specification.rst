@@ -1348,10 +1348,12 @@ steps:
    256 random patterns and finds the registers whose next state changed:
    ``log_port``, ``log_tag``, bit 30 of the APB response word and the new
    ``log_more``. It copies their fan-in cones from the new netlist, down to
-   registers and to nets of the base that the routed top still holds with
-   the same value. The patterns can miss a difference that needs a rare
-   input, so the sign-off equivalence check of the final netlist against
-   the new synthesis is the proof.
+   registers and to nets of the base that the routed top still holds. Such
+   a net is taken only where it reads the same registers as the cone's net
+   and is proved equal to it on every assignment of them (at most 20
+   inputs). The patterns can miss a register that changed only under a
+   rare input, so the sign-off equivalence check of the final netlist
+   against the new synthesis is the proof of the whole patch.
 #. ``flow/iotlb_top/fault_log.tcl`` copies the cones into the routed top,
    adds ``log_more`` as a scan flop stitched after ``log_valid`` in its
    chain and clocked from the same leaf of the tree, and removes the old
