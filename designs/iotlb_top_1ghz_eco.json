@@ -69,7 +69,7 @@
       "+test=walks +seed=2 +period_ns=1.0",
       "+test=invalidate +seed=3 +period_ns=1.0",
       "+test=backpressure +seed=4 +period_ns=1.0",
-      "+test=apb +seed=5 +period_ns=1.0",
+      "+test=apb +seed=5 +then=fault_log +period_ns=1.0",
       "+test=core_reset +seed=6 +period_ns=1.0",
       "+test=apb_reset +seed=7 +period_ns=1.0",
       "+test=min_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8 +period_ns=1.0",

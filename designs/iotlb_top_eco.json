@@ -69,7 +69,7 @@
       "+test=walks +seed=2",
       "+test=invalidate +seed=3",
       "+test=backpressure +seed=4",
-      "+test=apb +seed=5",
+      "+test=apb +seed=5 +then=fault_log",
       "+test=core_reset +seed=6",
       "+test=apb_reset +seed=7",
       "+test=min_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
