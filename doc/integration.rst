@@ -365,7 +365,11 @@ in the specification under Scan, and each holds flops of one clock domain.
      - Clock
      - Flops
      - What ``scan_out`` returns
-   * - 0 to 18
+   * - 0
+     - ``clk``
+     - 382
+     - ``scan_in``, as shifted in
+   * - 1 to 18
      - ``clk``
      - 381 each
      - ``scan_in`` inverted
@@ -385,8 +389,11 @@ in the specification under Scan, and each holds flops of one clock domain.
 Every scan flop of the kit has only an inverting output, so a chain with
 an odd count of flops returns its input inverted. The lengths and the
 inversion are what the project's scan shift check measured on the routed
-netlists of the release 1.2 run, by shifting a pattern through each chain,
-and they are the same in both grades (``runs/release_1.2.rst``).
+netlists of the ECO'd tops of release 1.3, by shifting a pattern through
+each chain, and they are the same in both grades. Release 1.3 adds the
+fault log's More register to chain 0, after ``u_regs.log_valid``, so in
+release 1.2 chain 0 held 381 flops and returned its input inverted
+(``runs/release_1.2.rst``).
 
 Shift runs both clocks at the shift frequency of the specification under
 Clocking. Hold ``scan_mode`` at 1 throughout a test. The reset synchronizers
