@@ -65,8 +65,13 @@ release_1.2 (188efae), 1 GHz  slice    sign-off          +12.0        0         
 release_1.2 (188efae), 1 GHz  top      sign-off          +27.5        0           +8.1        0           0      6,541
 grade_1ghz_budgets_round2     slice    change stage      +15.7        0           +10.1       not read    0      not read
 grade_1ghz_budgets_round2     top      change stage      +23.3        0           +9.1        not read    0      not read
+eco_fault_log (2cd7caf)       top      ECO, sign-off     +47.2        0           +9.9        not read    0      6,450
+eco_fault_log, 1 GHz          top      ECO, sign-off     +27.4        0           +8.1        not read    0      6,542
+eco_fault_log, 1 GHz          flat     own check         +27.7        0           -0.2        n/a         n/a    n/a
 ============================  =======  ================  ===========  ==========  ==========  ==========  =====  ===========
 
-The two release_1.2 runs, of commits da22e39 and 188efae, gave the same layouts byte for byte and
+The eco_fault_log rows are the ECO'd tops of the working build, whose base databases are release
+1.2's; the top's cell area there counts the patch's cells (``runs/eco_fault_log.rst``). The two
+release_1.2 runs, of commits da22e39 and 188efae, gave the same layouts byte for byte and
 the same figures; the second is the release run, in which every check of both grades passed
 (``runs/release_1.2.rst``).
