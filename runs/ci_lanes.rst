@@ -199,3 +199,15 @@ it), and lane 5 ran the placed top and slice views in 196 s, then the 900 MHz to
 
 A fifth trial, of commit e86152a, which adds ``make budget-groups`` to the make files, passed
 all 23 checks in 884 s on an idle machine; the top's mutant draw set the time at 879 s.
+
+Trial of the fault log ECO's bench
+----------------------------------
+
+CI now also applies the ECO's patches and runs sign-off's lock, design and bench checks on the
+900 MHz ECO configuration (``make ci-eco-bench``), in lane 2 after the top's bench; the grades
+share the patched RTL, so one configuration serves. A trial of commit 2d8c1bc ran the same way in
+a fresh clone with an empty environment and an empty ``HOME``, while the project's own checks of
+the ECO'd 900 MHz top (flat timing, clock tree, idle power) ran on the same machine. All 24 checks
+passed in 951 s (15 minutes 51 seconds). The top's mutant draw set the time at 945 s, and lane 2
+took 855 s: the top's bench 521 s, then the ECO bench 334 s. The other lanes took 618 s (slice
+mutants), about 570 s (slice bench and the checks after it) and about 790 s (lane 5).
