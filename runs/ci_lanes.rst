@@ -210,4 +210,4 @@ a fresh clone with an empty environment and an empty ``HOME``, while the project
 the ECO'd 900 MHz top (flat timing, clock tree, idle power) ran on the same machine. All 24 checks
 passed in 951 s (15 minutes 51 seconds). The top's mutant draw set the time at 945 s, and lane 2
 took 855 s: the top's bench 521 s, then the ECO bench 334 s. The other lanes took 618 s (slice
-mutants), about 570 s (slice bench and the checks after it) and about 790 s (lane 5).
+mutants), about 565 s (slice bench and the checks after it) and about 770 s (lane 5).
