@@ -345,6 +345,12 @@ of the grid, and checks that the bumps together carry the rail's current:
      - 0.71
      - 4.97
 
+The ECO'd tops of release 1.3 gave the same table in the working build,
+but for the largest ``VSS`` bump of the 900 MHz grade, 12.46 mA. Their
+hand-off views give the same pins and insertion delays as release 1.2's,
+but for the 900 MHz top's ``clk``: 409.4 to 499.3 ps (89.9 ps) at SS and
+313.0 to 380.2 ps (67.2 ps) at TT.
+
 Sign-off's power report gives 184.5 mW (900 MHz) and 204.1 mW (1 GHz) of the
 totals to the SRAM macros. These figures are estimates, because the power of
 the SRAMs rests on their typical-only view.

@@ -9,6 +9,10 @@ spare cells, so the ECO changes base layers: the new cells take free sites
 in the rows, where the fill gives way, and the router adds their wires on
 M2 to M7 and their pin vias on M1.
 
+``runs/top_eco_routed.png`` is the ECO'd 900 MHz top, made by its own
+rule (``make runs/top_eco_routed.png``). At that scale it cannot be told
+from release 1.2's, since the patch holds 62 cells near the register file.
+
 The patch
 ---------
 
