@@ -28,7 +28,9 @@ bench and scripts, and the change stands as patches in `eco/` and a scripted
 stage on each grade's routed top (`runs/eco_fault_log.rst`). In the working
 build of commit 2cd7caf, which started from release 1.2's databases byte for
 byte, the ECO'd tops pass every check of sign-off but `record`, whose rows
-only a run with `--record` writes, and every project check but one: flat
+only a run with `--record` writes (the 1 GHz top's bench, coverage, mutants
+and gate simulation in a second run, because the first began before the
+bench patch was complete), and every project check but one: flat
 hold of the 1 GHz grade at FF reads -0.2 ps (`signoff/pending`). The release
 run of release 1.3 has not been made.
 
