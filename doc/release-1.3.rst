@@ -51,6 +51,16 @@ Changes since release 1.2
 Known limits
 ============
 
+Flat hold of the ECO'd 1 GHz top at FF reads -0.2 ps in the working build,
+on the same input path (``tr1_req_data[0]``) that read +0.7 ps in release
+1.2. The path's own delays and clock are unchanged; its budget counts from
+the register nearest the mean clock arrival, and with the patch that
+register's clock arrives 0.9 ps earlier. The miss stands in
+``signoff/pending``, so the 1 GHz grade of release 1.3 is not signed off
+until the translation inputs get more hold margin. The 900 MHz grade reads
++4.8 ps there.
+
+
 The limits of release 1.2 stand, since no base input changed: the thin hold
 margins of the 1 GHz grade, the second round of 1 GHz slice budgets not in
 the constraints, the unexplained netlist difference of a working build,
