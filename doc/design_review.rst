@@ -5,8 +5,8 @@ Design review record
 The plan of Auckland-IOTLB was checked before design work against the
 requirements alone, by working concrete cases through it. The design review
 gave findings R1 to R12, and the second review of the plan gave cases S1 to
-S6. The 1 GHz speed grade was checked in the same way and gave G1 to G4, and
-the fault log change of release 1.3 gave E1. They stand at the end. Each row gives the failing case, its severity, the fix now in the
+S6. The 1 GHz speed grade was checked in the same way and gave G1 to G4.
+Later findings on the released design stand at the end. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
 their ``test=`` argument.
 
@@ -387,15 +387,13 @@ then fixed. No target was eased.
        size row
    * - E1
      - A driver polls ``FAULT_LOG`` after an error interrupt. A fault at
-       port 1 is delivered, and one at port 3 two cycles later. In release
-       1.2 the log then names port 3, so the fault that started the error is
-       lost, and nothing tells the driver that a second one came.
+       port 1 is delivered, and one at port 3 two cycles later. The log
+       then names port 3, so the fault that started the error is lost, and
+       nothing tells the driver that a second one came.
      - medium
-     - Release 1.3 keeps the first fault until the log is cleared and sets
-       More (bit 30) for every later fault and for a second fault at the
-       filling edge (``doc/interface.rst``). The change is an ECO on the
-       routed top of each grade (the specification, Fault log change in
-       release 1.3).
-     - ``test=fault_log`` of the patched bench, run after ``test=apb`` in
-       one bench run; sign-off of ``iotlb_top_eco`` and
-       ``iotlb_top_1ghz_eco``; ``runs/eco_fault_log.rst``
+     - Open. A change that keeps the first fault and adds More (bit 30) was
+       made as an ECO on release 1.2's routed tops and stands in ``eco/``
+       outside the build (``eco/README.rst``). It must be made again on the
+       top that ships.
+     - ``test=fault_log`` of the ECO's bench and sign-off of the ECO'd tops
+       at commit d702e6f; ``runs/eco_fault_log.rst``

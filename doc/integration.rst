@@ -345,12 +345,6 @@ of the grid, and checks that the bumps together carry the rail's current:
      - 0.71
      - 4.97
 
-The ECO'd tops of release 1.3 gave the same table in the working build,
-but for the largest ``VSS`` bump of the 900 MHz grade, 12.46 mA. Their
-hand-off views give the same pins and insertion delays as release 1.2's,
-but for the 900 MHz top's ``clk``: 409.4 to 499.3 ps (89.9 ps) at SS and
-313.0 to 380.2 ps (67.2 ps) at TT.
-
 Sign-off's power report gives 184.5 mW (900 MHz) and 204.1 mW (1 GHz) of the
 totals to the SRAM macros. These figures are estimates, because the power of
 the SRAMs rests on their typical-only view.
@@ -371,11 +365,7 @@ in the specification under Scan, and each holds flops of one clock domain.
      - Clock
      - Flops
      - What ``scan_out`` returns
-   * - 0
-     - ``clk``
-     - 382
-     - ``scan_in``, as shifted in
-   * - 1 to 18
+   * - 0 to 18
      - ``clk``
      - 381 each
      - ``scan_in`` inverted
@@ -395,11 +385,8 @@ in the specification under Scan, and each holds flops of one clock domain.
 Every scan flop of the kit has only an inverting output, so a chain with
 an odd count of flops returns its input inverted. The lengths and the
 inversion are what the project's scan shift check measured on the routed
-netlists of the ECO'd tops of release 1.3, by shifting a pattern through
-each chain, and they are the same in both grades. Release 1.3 adds the
-fault log's More register to chain 0, after ``u_regs.log_valid``, so in
-release 1.2 chain 0 held 381 flops and returned its input inverted
-(``runs/release_1.2.rst``).
+netlists of the release 1.2 run, by shifting a pattern through each chain,
+and they are the same in both grades (``runs/release_1.2.rst``).
 
 Shift runs both clocks at the shift frequency of the specification under
 Clocking. Hold ``scan_mode`` at 1 throughout a test. The reset synchronizers

@@ -541,7 +541,7 @@ between accesses.
      - ``FAULT_LOG``
      - RO
      - 0
-     - First fault response since the log was cleared
+     - Latest fault response
 
 .. list-table:: ``CTRL``
    :header-rows: 1
@@ -594,21 +594,13 @@ between accesses.
    * - [31]
      - Valid
      - A fault response has been delivered since the log was cleared
-   * - [30]
-     - More
-     - At least one more fault response was delivered after the logged one,
-       or at the same edge at another port
    * - [29:28]
      - Port
-     - Port of the logged fault response. When several ports deliver a
-       fault at the edge that fills the log, the highest-numbered port is
-       logged.
-   * - [27:12]
-     - Reserved
-     - Read as 0
+     - Port of the latest fault response. When several ports deliver a
+       fault in one cycle, the highest-numbered port is logged.
    * - [11:0]
      - Tag
-     - Source tag of the logged fault response
+     - Source tag of the latest fault response
 
 The counters count responses when they are delivered at a port (valid and
 ready at one edge), up to four in a cycle, and invalidations when
@@ -616,33 +608,12 @@ ready at one edge), up to four in a cycle, and invalidations when
 edge where it is delivered, and a read shows it three cycles later. A read
 shows an invalidation two cycles later. The counters are 32 bits wide and
 wrap. A ``CTRL`` write with bit 1 set zeroes them at its edge, and the
-responses delivered at that edge or the one before are not counted. Reading a
-register has no side effect.
-
-``FAULT_LOG`` keeps the first fault response delivered since the last core
-reset or log clear. A fault is delivered at the edge where its response has
-valid and ready high with status fault, and a read shows it in the log two
-cycles after that edge. The log then behaves as follows.
-
-* While the log is empty (Valid is 0), a fault delivered at edge E fills it
-  at edge E + 1: Valid becomes 1 and Port and Tag take that fault's port and
-  tag. When faults are delivered at two or more ports at edge E, the
-  highest-numbered port and its tag are logged and More is set at E + 1 too.
-* Once the log is filled at edge F, Port and Tag do not change until it is
-  cleared. A fault delivered at F or at any later edge sets More at the edge
-  after its delivery, whatever its port.
-* More stays 1 until the log is cleared.
-* A ``CTRL`` write with bit 2 set clears Valid, More, Port and Tag at its
-  edge. It wins over a fault delivered at the same edge or at the edge
-  before, which leave the log empty. A fault delivered at the edge after
-  the write fills the log again.
-* A core reset empties the log. An APB reset alone leaves it as it was.
-* The count enable does not affect ``FAULT_LOG``, and clearing the counters
-  does not clear it.
-
-Release 1.2 and earlier keep the latest fault response instead: each fault
-delivered at edge E overwrites Port and Tag at E + 1, and bit 30 reads as 0.
-
+responses delivered at that edge or the one before are not counted. A read
+shows a fault in ``FAULT_LOG`` two cycles after the edge where it is
+delivered. The count enable does not affect ``FAULT_LOG``, and clearing the
+counters does not clear it. A ``CTRL`` write with bit 2 set wins over a fault
+delivered at the same edge or the one before. Reading a register has no side
+effect.
 Every register is in the core domain and takes its reset value on a core
 reset. An APB reset alone leaves every register as it was.
 

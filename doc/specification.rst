@@ -1324,57 +1324,6 @@ A later change to the RTL needs a reason from a sign-off report, a review
 finding or a failing test, and is recorded in ``runs/`` with that report or
 test.
 
-Fault log change in release 1.3
-===============================
-
-Release 1.3 changes the function of ``FAULT_LOG``: the log keeps the first
-fault since it was cleared, and bit 30 (More) says that further faults
-followed. Release 1.2 kept the latest fault, so a driver that polled the log
-lost the fault that started an error. ``doc/interface.rst`` gives the rules
-edge by edge. The reference model does not model the register file, so it
-does not change.
-
-The change is made as an ECO on the routed top of each grade, and the
-frozen design keeps its RTL, bench and scripts, so that ``make`` still
-rebuilds release 1.2's databases. The RTL and bench changes stand as
-patches in ``eco/``, which ``make eco-source`` applies to a copy in
-``build/eco/src``. The slices do not change.
-
-The ECO works on the change stage's routed top (``7_eco.odb``) in these
-steps:
-
-#. The patched RTL is synthesized with the base's script and constraints.
-#. ``flow/eco_patch.py`` compares the two syntheses register by register on
-   256 random patterns and finds the registers whose next state changed:
-   ``log_port``, ``log_tag``, bit 30 of the APB response word and the new
-   ``log_more``. It copies their fan-in cones from the new netlist, down to
-   registers and to nets of the base that the routed top still holds. Such
-   a net is taken only where it reads the same registers as the cone's net
-   and is proved equal to it on every assignment of them (at most 20
-   inputs). The patterns can miss a register that changed only under a
-   rare input, so the sign-off equivalence check of the final netlist
-   against the new synthesis is the proof of the whole patch.
-#. ``flow/iotlb_top/fault_log.tcl`` copies the cones into the routed top,
-   adds ``log_more`` as a scan flop stitched after ``log_valid`` in its
-   chain and clocked from the same leaf of the tree, and removes the old
-   logic that now drives nothing.
-#. Release 1.2 has no spare cells, so the new cells take free sites in the
-   base layers, next to the cells they connect to. Every other cell is
-   locked, and only the fill under the new cells gives way. The nets whose
-   pins changed are routed again.
-#. The stage times the release on sign-off's own extraction before the
-   patch and on its own extraction after it, and mends any slew or load
-   limit that the patch breaks with buffers placed the same way.
-
-Each grade has its own sign-off configuration for the ECO,
-``signoff/iotlb_top_eco.toml`` and ``signoff/iotlb_top_1ghz_eco.toml``. Each
-includes its grade's locked limits, proves the final netlist against the
-patched RTL's synthesis, and holds the layout to the released top in a
-``[frozen]`` table: ports, pins, pin order, outline, placement and clock
-tree. The cells that the patch removes and the new register stand under its
-``except`` list. Its own targets bound the cells added and allow no cell to
-move.
-
 Model-checking results
 ======================
 

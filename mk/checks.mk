@@ -1,46 +1,17 @@
 # The project's own checks: targets that sign-off does not measure
 
+CHECKS_DIR := $(BUILD)/checks
 PYTHON := python3 -u -B
 OPENROAD := openroad -no_splash -exit
 
-# Checked top
-# The checks read the ECO'd top, its patched RTL and bench, and the bench runs of its design file.
-# CHECKED_TOP=base points them back at release 1.2's top and the frozen RTL and bench. The ECO's
-# results go to folders of their own, so that release 1.2's are kept.
-CHECKED_TOP ?= eco
-ifeq ($(CHECKED_TOP),eco)
-CHECKED_TOP_DIR = $(ECO_DIR)
-CHECKED_TOP_CONFIG = $(ECO_TOP_CONFIG)
-CHECKED_TOP_SIGNOFF := eco-top-signoff
-CHECKED_ECO = $(ECO_NAME)
-CHECKED_SOURCE = $(ECO_SRC)/
-CHECKED_SOURCE_RULE := eco-source
-CHECKED_SIM_DIR := $(BUILD)/sim_eco
-CHECKED_SIM = TOP_DESIGN=designs/$(ECO_TOP_CONFIG).json SIM_DIR=$(CHECKED_SIM_DIR)
-CHECKS_DIR := $(BUILD)/checks_eco
-else ifeq ($(CHECKED_TOP),base)
-CHECKED_TOP_DIR = $(TOP_DIR)
-CHECKED_TOP_CONFIG = $(TOP_CONFIG)
-CHECKED_TOP_SIGNOFF := top-signoff
-CHECKED_ECO :=
-CHECKED_SOURCE :=
-CHECKED_SOURCE_RULE :=
-CHECKED_SIM_DIR := $(SIM_DIR)
-CHECKED_SIM :=
-CHECKS_DIR := $(BUILD)/checks
-else
-$(error CHECKED_TOP must be eco or base, not $(CHECKED_TOP))
-endif
-
 # The latest layout of a level is sign-off's export once a full run exists, and the flow's
 # last stage before that. Either can be named on the command line.
-# $(call latest_layout,SIGNOFF_CONFIG,STAGE_FOLDER,EXTENSION)
-latest_layout = $(firstword $(wildcard $(BUILD)/signoff/$(1)/layout/final.$(3)) \
-  $(lastword $(sort $(wildcard $(2)/[0-9]_*.$(3)))) $(2)/no-layout.$(3))
-SLICE_LAYOUT_DEF ?= $(call latest_layout,$(SLICE_CONFIG),$(SLICE_DIR),def)
-TOP_LAYOUT_DEF ?= $(call latest_layout,$(CHECKED_TOP_CONFIG),$(CHECKED_TOP_DIR),def)
-SLICE_NETLIST ?= $(call latest_layout,$(SLICE_CONFIG),$(SLICE_DIR),v)
-TOP_NETLIST ?= $(call latest_layout,$(CHECKED_TOP_CONFIG),$(CHECKED_TOP_DIR),v)
+latest_layout = $(firstword $(wildcard $(BUILD)/signoff/$(1)$(GRADE_SUFFIX)/layout/final.$(2)) \
+  $(lastword $(sort $(wildcard $(BUILD)/$(1)/[0-9]_*.$(2)))) $(BUILD)/$(1)/no-layout.$(2))
+SLICE_LAYOUT_DEF ?= $(call latest_layout,iotlb_slice,def)
+TOP_LAYOUT_DEF ?= $(call latest_layout,iotlb_top,def)
+SLICE_NETLIST ?= $(call latest_layout,iotlb_slice,v)
+TOP_NETLIST ?= $(call latest_layout,iotlb_top,v)
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # The RTL instantiates a few kit cells, which sim/ models. A netlist takes the kit's own models
 # for all cells but the SRAM and the clock gate.
@@ -56,20 +27,20 @@ define run_check
 endef
 
 # outputs after reset from an unknown state, on the RTL and on the latest netlists
-RESET_RTL = $(addprefix $(CHECKED_SOURCE),rtl/iotlb_pkg.sv $(filter-out rtl/iotlb_pkg.sv,$(sort $(TOP_RTL) $(SLICE_RTL))))
+RESET_RTL = rtl/iotlb_pkg.sv $(filter-out rtl/iotlb_pkg.sv,$(sort $(TOP_RTL) $(SLICE_RTL)))
 RESET_BENCH := tests/reset_xstate_tb.sv
 
 .PHONY: check-reset-xstate check-reset-xstate-netlist
-check-reset-xstate: $(CHECKED_SOURCE_RULE)
+check-reset-xstate:
 	$(call run_check,check_reset_xstate,$(PYTHON) scripts/check_reset_xstate.py \
 	  --simulator "$(call simulate_four_state,reset_xstate_tb)" --out $(CHECKS_DIR)/reset_xstate_rtl \
 	  $(RESET_RTL) $(RTL_MODELS) $(RESET_BENCH))
 
-check-reset-xstate-netlist: $(CHECKED_SOURCE_RULE)
+check-reset-xstate-netlist:
 	@echo "check_reset_xstate: netlists $(TOP_NETLIST) $(SLICE_NETLIST)"
 	$(call run_check,check_reset_xstate,$(PYTHON) scripts/check_reset_xstate.py \
 	  --simulator "$(call simulate_netlist,reset_xstate_tb)" --out $(CHECKS_DIR)/reset_xstate_netlist \
-	  --cell-models $(CELL_MODELS) $(CHECKED_SOURCE)rtl/iotlb_pkg.sv $(TOP_NETLIST) $(SLICE_NETLIST) $(SIM_MODELS) $(RESET_BENCH))
+	  --cell-models $(CELL_MODELS) rtl/iotlb_pkg.sv $(TOP_NETLIST) $(SLICE_NETLIST) $(SIM_MODELS) $(RESET_BENCH))
 
 # SLVT share of each level and of the whole block
 .PHONY: check-vt-share
@@ -96,7 +67,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 # The configuration names are set in flow.mk and top.mk, which are read after this file.
 SLICE_SIGNOFF_OUT = $(BUILD)/signoff/$(SLICE_CONFIG)
-TOP_SIGNOFF_OUT = $(BUILD)/signoff/$(CHECKED_TOP_CONFIG)
+TOP_SIGNOFF_OUT = $(BUILD)/signoff/$(TOP_CONFIG)
 FLAT_FINAL = $(SLICE_SIGNOFF_OUT)/layout/final.v $(TOP_SIGNOFF_OUT)/layout/final.v \
   $(foreach corner,$(FLAT_CORNERS),$(SLICE_SIGNOFF_OUT)/parasitics/$(corner).spef $(TOP_SIGNOFF_OUT)/parasitics/$(corner).spef)
 
@@ -145,11 +116,11 @@ check-clock-tree:
 
 # Idle standard-cell power against full load, from the workload's windows on the latest netlists,
 # at the typical corner, with parasitics once sign-off has extracted them.
-BENCH_FILES = $(addprefix $(CHECKED_SOURCE),tb/iotlb_page_table.sv tb/iotlb_tb.sv)
+BENCH_FILES := tb/iotlb_page_table.sv tb/iotlb_tb.sv
 POWER_SPEF_SWITCH = $(wildcard $(TOP_SIGNOFF_OUT)/parasitics/TT.spef)
 
 .PHONY: check-idle-power
-check-idle-power: $(CHECKED_SOURCE_RULE)
+check-idle-power:
 	@echo "check_idle_power: netlists $(TOP_NETLIST) $(SLICE_NETLIST)$(if $(POWER_SPEF_SWITCH),, without parasitics, an estimate)"
 	$(call run_check,check_idle_power,POWER_LIBS="$(KIT_LIBS_TT)" POWER_SLICE_NETLIST=$(SLICE_NETLIST) \
 	  POWER_TOP_NETLIST=$(TOP_NETLIST) POWER_SDC=$(TOP_SDC) POWER_MACRO=fakeram_256x64 \
@@ -159,7 +130,7 @@ check-idle-power: $(CHECKED_SOURCE_RULE)
 	  --rtl-simulator "$(call simulate_four_state,iotlb_tb)" --netlist-simulator "$(call simulate_netlist,iotlb_tb)" \
 	  --activity "$(call SIMULATE_ACTIVITY,iotlb_tb.dut)" --stop "$(SIMULATE_STOP)" \
 	  --rtl "$(RESET_RTL) $(RTL_MODELS) $(BENCH_FILES)" \
-	  --netlist "$(CHECKED_SOURCE)rtl/iotlb_pkg.sv $(TOP_NETLIST) $(SLICE_NETLIST) $(SIM_MODELS) $(BENCH_FILES)" \
+	  --netlist "rtl/iotlb_pkg.sv $(TOP_NETLIST) $(SLICE_NETLIST) $(SIM_MODELS) $(BENCH_FILES)" \
 	  --cell-models $(CELL_MODELS) --timer "$(STA)" --scope iotlb_tb/dut)
 
 # a pattern through every scan chain of the latest netlists at the shift clock
@@ -189,10 +160,8 @@ check-bump-current:
 
 # Hit latency and lookup rate of the bench's own runs against the reference model
 MODEL_RUN_SUFFIX := $(if $(BENCH_PERIOD),_$(subst +,,$(BENCH_PERIOD)))
-# The runs are those of the checked design, whose bench runs in its own simulation folder.
-MODEL_RUN_DIR = $(patsubst $(SIM_DIR)/%,$(CHECKED_SIM_DIR)/%,$(POPPY_DIR))/runs
-MODEL_LATENCY_LOG ?= $(MODEL_RUN_DIR)/test=hit_latency_seed=1$(MODEL_RUN_SUFFIX).log
-MODEL_WORKLOAD_LOG ?= $(MODEL_RUN_DIR)/test=workload_seed=1$(MODEL_RUN_SUFFIX).log
+MODEL_LATENCY_LOG ?= $(POPPY_DIR)/runs/test=hit_latency_seed=1$(MODEL_RUN_SUFFIX).log
+MODEL_WORKLOAD_LOG ?= $(POPPY_DIR)/runs/test=workload_seed=1$(MODEL_RUN_SUFFIX).log
 MODEL_FIGURE_CASES := tests/cases/model_figures
 
 .PHONY: check-model-figures check-model-figures-fails
@@ -220,12 +189,10 @@ OWN_CHECKS := sim check-model-figures check-reset-xstate check-reset-xstate-netl
   check-flat-timing check-clock-tree check-idle-power check-scan-shift check-ir-sum check-bump-current \
   check-bump-sources check-top-floorplan check-top-floorplan-routed check-top-floorplan-fails
 
-# Run every check, even after one fails, and fail at the end. The patches are applied first, and
-# the bench runs from the checked top's design file.
+# Run every check, even after one fails, and fail at the end.
 .PHONY: own-checks
 own-checks:
-	@failed=""; for check in $(CHECKED_SOURCE_RULE) $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(CHECKED_SIM) || failed="$$failed $$check"; done; \
+	@failed=""; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; echo "own-checks: PASS"
 
 # Each check must fail on its bad input in tests/cases with the message given.
@@ -310,10 +277,9 @@ worst-paths:
 	$(foreach level,$(WORST_LEVELS),$(foreach mode,func shift,$(foreach corner,SS TT FF,$(call worst_session,$(level),$(mode),$(corner)))))
 
 # Spine timing at the slice pins of the routed top at the slow corner, from which the slice's port
-# budgets are derived. A report for the specification, not a check. It reads release 1.2's top.
-# SPINE_SIGNOFF may name another build's sign-off folder of the top, and SPINE_FLOW=1 reads the
-# change stage's database.
-SPINE_SIGNOFF ?= $(BUILD)/signoff/$(TOP_CONFIG)
+# budgets are derived. A report for the specification, not a check. SPINE_SIGNOFF may name
+# another build's sign-off folder of the top, and SPINE_FLOW=1 reads the change stage's database.
+SPINE_SIGNOFF ?= $(TOP_SIGNOFF_OUT)
 spine_odb = $(if $(SPINE_FLOW),$(TOP_DIR)/7_eco.odb,$(SPINE_SIGNOFF)/layout/final.odb)
 spine_spef = $(if $(SPINE_FLOW),$(TOP_DIR)/7_eco.spef,$(SPINE_SIGNOFF)/parasitics/SS.spef)
 

@@ -28,8 +28,3 @@ ci-early-1ghz-top:
 	@test -f $(CI_EARLY_TOP_DEF) || { echo "ci-early-1ghz-top: FAIL no $(CI_EARLY_TOP_DEF)"; exit 1; }
 	signoff run signoff/iotlb_top_1ghz.toml --early $(CI_EARLY_TOP_DEF) -D slice=$(CI_EARLY_SLICE_VIEWS) \
 	  --out $(BUILD_ROOT)/ci/top-early-1ghz -j 4
-
-# The top's sources and bench with the ECO's patches applied
-.PHONY: ci-eco-bench
-ci-eco-bench: eco-source
-	signoff run signoff/iotlb_top_eco.toml -j 2 --only lock,design,bench --out $(BUILD_ROOT)/ci/eco-bench

@@ -10,13 +10,12 @@ slice-signoff: $(SLICE_DIR)/7_eco.odb $(SLICE_DIR)/views/$(SLICE).gds
 	signoff run signoff/$(SLICE_CONFIG).toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SLICE_CONFIG)
 
 # Rebuild every level of one grade to GDS, sign each off, then run the project's own checks; report
-# every failure at the end. The top signed off is the ECO'd one, or release 1.2's with
-# CHECKED_TOP=base.
+# every failure at the end.
 .PHONY: signoff-grade signoff-900mhz signoff-1ghz
 signoff-grade:
 	@status=0; \
 	$(MAKE) --no-print-directory slice-signoff || status=1; \
-	$(MAKE) --no-print-directory $(CHECKED_TOP_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some level or check of the $(GRADE) grade failed, see above"; fi; \
 	exit $$status
@@ -28,9 +27,8 @@ signoff-900mhz signoff-1ghz:
 	$(MAKE) --no-print-directory GRADE=$$grade signoff-grade > $$log 2>&1; status=$$?; \
 	grep -E "^(SIGNOFF|[A-Za-z_]+: (PASS|FAIL)|own-checks|signoff:)" $$log | sed "s/^/$$grade: /"; exit $$status
 
-# Both grades side by side, sharing the cores, once the platform copy and the patched sources that
-# they share are made.
-signoff: setup $(CHECKED_SOURCE_RULE)
+# Both grades side by side, sharing the cores, once the platform copy that they share is made.
+signoff: setup
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-900mhz & first=$$!; \
 	$(MAKE) --no-print-directory signoff-1ghz & second=$$!; \

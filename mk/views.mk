@@ -5,12 +5,11 @@ HANDOFF_LEVELS := $(SLICE) $(TOP)
 HANDOFF_SUFFIXES := .gds .lef _SS.lib _TT.lib _FF.lib .v .lvs.v .spef .func.sdc .shift.sdc
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level),$(HANDOFF_SUFFIXES)))
 HANDOFF_SOURCES := $(addprefix $(SLICE_DIR)/views/,$(filter $(SLICE)%,$(HANDOFF_FILES))) \
-  $(addprefix $(CHECKED_TOP_DIR)/views/,$(filter $(TOP)%,$(HANDOFF_FILES)))
+  $(addprefix $(TOP_VIEW_DIR)/,$(filter $(TOP)%,$(HANDOFF_FILES)))
 
 # The top is built against the slice views in the same folder, so the set is always one layout.
 # FIGURES.rst gives the pin map by edge and layer, the supply pins and the Liberty views' clock
-# insertion delays of both levels. The set carries the ECO'd top, and CHECKED_TOP=base makes
-# release 1.2's set instead.
+# insertion delays of both levels.
 .PHONY: handoff handoff-grade handoff-900mhz handoff-1ghz
 handoff: handoff-900mhz handoff-1ghz
 
@@ -22,8 +21,7 @@ handoff-grade: $(HANDOFF_SOURCES) scripts/handoff_manifest.py scripts/handoff_fi
 	@cp $(HANDOFF_SOURCES) $(HANDOFF_DIR)/
 	@python3 scripts/handoff_figures.py --dir $(HANDOFF_DIR) --levels $(TOP) $(SLICE) \
 	  --commit "$$(git describe --always --dirty --abbrev=7)" --out $(HANDOFF_DIR)/FIGURES.rst
-	@python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --grade $(GRADE) $(if $(CHECKED_ECO),--eco $(CHECKED_ECO)) \
-	  $(HANDOFF_FILES) FIGURES.rst
+	@python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --grade $(GRADE) $(HANDOFF_FILES) FIGURES.rst
 
 # The figures script on a small good set, then on three damaged ones: a pin off the edge, a view
 # without its longest clock-tree arc and a missing view.
@@ -71,7 +69,6 @@ handoff-read-900mhz handoff-read-1ghz:
 
 handoff-read-grade:
 	@test -f $(HANDOFF_DIR)/MANIFEST || { echo "handoff_read: FAIL no $(HANDOFF_DIR)/MANIFEST, run make handoff"; exit 1; }
-	@echo "handoff_read: $$(head -1 $(HANDOFF_DIR)/MANIFEST)"
 	@mkdir -p $(HANDOFF_READ_DIR)
 	@echo "handoff_read: abstracts, log in $(HANDOFF_READ_DIR)/abstracts.log"
 	@set -o pipefail; HANDOFF=$(HANDOFF_DIR) HANDOFF_KIT_LEFS="$(KIT_LEFS)" \

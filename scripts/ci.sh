@@ -29,12 +29,11 @@ run_check() {
 top_jobs="${CI_TOP_JOBS:-6}"
 slice_jobs="${CI_SLICE_JOBS:-4}"
 bench_jobs="${CI_BENCH_JOBS:-2}"
-checks=(top-bench eco-bench top-mutants slice-bench slice-mutants model-selftest bench-watch model-figures model-figures-faults handoff-figures-faults slice-flow slice-equivalence
+checks=(top-bench top-mutants slice-bench slice-mutants model-selftest bench-watch model-figures model-figures-faults handoff-figures-faults slice-flow slice-equivalence
   slice-floorplan slice-floorplan-faults setup-faults slice-early top-place top-early top-floorplan top-floorplan-faults
   slice-early-1ghz top-early-1ghz bump-sources bump-sources-faults)
 
-# lanes 1 and 2: the top's mutants, and beside them its sources, bench and coverage, then the
-# sources and bench of the patched top. The second lane has the most time to spare.
+# lanes 1 and 2: the top's mutants, and beside them its sources, bench and coverage
 (
   run_check top-mutants signoff run signoff/iotlb_top.toml -j "${top_jobs}" \
     --only mutants --out build/ci/top-mutants
@@ -42,13 +41,11 @@ checks=(top-bench eco-bench top-mutants slice-bench slice-mutants model-selftest
 (
   run_check top-bench signoff run signoff/iotlb_top.toml -j "${bench_jobs}" \
     --only lock,design,bench,coverage --out build/ci/top-bench
-  run_check eco-bench make ci-eco-bench
 ) &
 
 # lanes 3 and 4: the slice's mutants, and beside them its sources, bench, coverage and reference
 # model, the bench in the project's simulator with the slice watch bound, its figures against the
-# model, and the hand-off figures script on its damaged sets. The bench here runs the frozen
-# design, so its figures are checked as release 1.2's.
+# model, and the hand-off figures script on its damaged sets
 (
   run_check slice-mutants signoff run signoff/iotlb_slice.toml -j "${slice_jobs}" \
     --only mutants --out build/ci/slice-mutants
@@ -58,7 +55,7 @@ checks=(top-bench eco-bench top-mutants slice-bench slice-mutants model-selftest
     --only lock,design,bench,coverage --out build/ci/slice-bench
   run_check model-selftest make model-selftest
   run_check bench-watch make sim
-  run_check model-figures make check-model-figures CHECKED_TOP=base
+  run_check model-figures make check-model-figures
   run_check model-figures-faults make check-model-figures-fails
   run_check handoff-figures-faults make handoff-figures-fails
 ) &
