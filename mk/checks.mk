@@ -42,6 +42,17 @@ check-reset-xstate-netlist:
 	  --simulator "$(call simulate_netlist,reset_xstate_tb)" --out $(CHECKS_DIR)/reset_xstate_netlist \
 	  --cell-models $(CELL_MODELS) rtl/iotlb_pkg.sv $(TOP_NETLIST) $(SLICE_NETLIST) $(SIM_MODELS) $(RESET_BENCH))
 
+# An APB reset that falls just before the edge ending an access's setup phase, modelled with a
+# second copy of the top whose reset falls just after it, and the APB access lengths
+RACE_BENCH := tests/apb_reset_race_tb.sv
+# $(call check_apb_reset_race,SOURCES,FOLDER)
+check_apb_reset_race = $(PYTHON) scripts/check_apb_reset_race.py \
+  --simulator "$(call simulate_four_state,apb_reset_race_tb)" --out $(2) $(1) $(RTL_MODELS) $(RACE_BENCH)
+
+.PHONY: check-apb-reset-race
+check-apb-reset-race: $(CHECKED_SOURCE_RULE)
+	$(call run_check,check_apb_reset_race,$(call check_apb_reset_race,$(RESET_RTL),$(CHECKS_DIR)/apb_reset_race))
+
 # SLVT share of each level and of the whole block
 .PHONY: check-vt-share
 check-vt-share:
@@ -185,7 +196,7 @@ check-model-figures-fails:
 	    || { echo "check-model-figures-fails: FAIL no failure for '$$message'"; exit 1; }; \
 	done; echo "check-model-figures-fails: every damaged log failed"
 
-OWN_CHECKS := sim check-model-figures check-reset-xstate check-reset-xstate-netlist check-vt-share check-utilization check-channels \
+OWN_CHECKS := sim check-model-figures check-reset-xstate check-reset-xstate-netlist check-apb-reset-race check-vt-share check-utilization check-channels \
   check-flat-timing check-clock-tree check-idle-power check-scan-shift check-ir-sum check-bump-current \
   check-bump-sources check-top-floorplan check-top-floorplan-routed check-top-floorplan-fails
 
