@@ -406,20 +406,25 @@ module apb_reset_race_tb;
   logic [31:0] blended;
   int          race_bits;
   string       race_flops;
+  int          trials_caught [string];
 
   // Take each bit that differs between the copies from either one at random, as a flop whose input
   // changed inside its setup and hold window resolves.
   function automatic logic [31:0] blend(input string name, input logic [31:0] dut_value, input logic [31:0] shadow_value,
                                         input int width);
     logic [31:0] value;
+    bit differs;
     value = dut_value;
+    differs = 1'b0;
     for (int bit_index = 0; bit_index < width; bit_index++) begin
       if (dut_value[bit_index] !== shadow_value[bit_index]) begin
+        differs = 1'b1;
         race_bits++;
         race_flops = (width == 1) ? {race_flops, " ", name} : $sformatf("%s %s[%0d]", race_flops, name, bit_index);
         if ($urandom_range(0, 1) == 1) value[bit_index] = shadow_value[bit_index];
       end
     end
+    if (differs) trials_caught[name] = trials_caught.exists(name) ? trials_caught[name] + 1 : 1;
     return value;
   endfunction
 
@@ -432,6 +437,7 @@ module apb_reset_race_tb;
 
   // every flop of the APB clock domain
   task automatic blend_apb_flops();
+    `RACE_BLEND(u_apb.start_allowed)
     `RACE_BLEND(u_apb.pending)
     `RACE_BLEND(u_apb.ready_q)
     `RACE_BLEND(u_apb.error_q)
@@ -656,6 +662,9 @@ module apb_reset_race_tb;
       end
     end
 
+    foreach (trials_caught[name]) begin
+      $display("apb_reset_race: %s differed between the copies in %0d trials", name, trials_caught[name]);
+    end
     $display("apb_reset_race: %0d walks, %0d core output mismatches between the copies", walks, copy_mismatches);
     $display("FIGURE race_trials %0d", trials_run);
     $display("FIGURE race_trials_differing %0d", trials_differing);
