@@ -69,7 +69,9 @@ if status != 0 or missing or not verdicts or verdicts[-1][0] != "PASS":
     if verdicts and verdicts[-1][0] == "FAIL":
         fail(f"{verdicts[-1][1]} (exit {status}); see {log_path}")
     reason = f"no FIGURE {' '.join(missing)}, " if missing else ""
-    fail(f"the bench did not pass ({reason}exit {status}); see {log_path}")
+    errors = [line for line in lines if re.search(r"\berror\b", line, re.I)]
+    first_error = f": {errors[0].strip()}" if errors else ""
+    fail(f"the bench did not pass ({reason}exit {status}){first_error}; see {log_path}")
 print(f"{TAG}: PASS {figures['race_trials']} trials, {figures['race_trials_differing']} with differing flops, "
       f"{figures['race_mixed_words']} took a mixed word, {figures['race_outcomes_none']} did not write and "
       f"{figures['race_outcomes_issued']} wrote as issued; every access length as specified")
