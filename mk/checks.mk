@@ -49,6 +49,10 @@ RACE_BENCH := tests/apb_reset_race_tb.sv
 check_apb_reset_race = $(PYTHON) scripts/check_apb_reset_race.py \
   --simulator "$(call simulate_four_state,apb_reset_race_tb)" --out $(2) $(1) $(RTL_MODELS) $(RACE_BENCH)
 
+# the bridge's start as it was before the mend of the race, on the committed RTL otherwise
+RACE_UNMENDED_RTL = rtl/iotlb_pkg.sv $(filter-out rtl/iotlb_pkg.sv rtl/iotlb_apb.sv,$(sort $(TOP_RTL) $(SLICE_RTL))) \
+  tests/cases/apb_reset_race/iotlb_apb_unmended.sv
+
 .PHONY: check-apb-reset-race
 check-apb-reset-race: $(CHECKED_SOURCE_RULE)
 	$(call run_check,check_apb_reset_race,$(call check_apb_reset_race,$(RESET_RTL),$(CHECKS_DIR)/apb_reset_race))
@@ -223,6 +227,8 @@ own-checks-faults:
 	$(call expect_failure,check_reset_xstate,FAIL tr0_rsp_valid unknown,$(PYTHON) scripts/check_reset_xstate.py \
 	  --simulator "$(call simulate_four_state,reset_xstate_tb)" --out $(FAULTS_DIR)/reset_xstate \
 	  rtl/iotlb_pkg.sv tests/cases/reset_xstate/unreset_top.sv $(RESET_BENCH))
+	$(call expect_failure,check_apb_reset_race,served a mixed CTRL write,$(call check_apb_reset_race,\
+	  $(RACE_UNMENDED_RTL),$(FAULTS_DIR)/apb_reset_race))
 	$(call expect_failure,check_vt_share,SLVT share over 25%,$(PYTHON) scripts/check_vt_share.py \
 	  --slice tests/cases/vt_share/slice.def --top tests/cases/vt_share/top.def)
 	$(call expect_failure,check_utilization,is outside 53%,KIT_LEFS="$(KIT_LEFS)" \

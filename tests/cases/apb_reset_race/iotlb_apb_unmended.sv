@@ -1,0 +1,108 @@
+// APB slave before the reset race mend, with the mended ports
+
+module iotlb_apb (
+  input  logic        apb_pclk,
+  input  logic        apb_rst_n,
+  input  logic        apb_rst_n_next,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+
+  input  logic        clk,
+  input  logic        core_rst_n,
+  output logic        reg_req_valid,
+  output logic        reg_write,
+  output logic [11:0] reg_addr,
+  output logic [31:0] reg_wdata,
+  input  logic        reg_rsp_valid,
+  input  logic [31:0] reg_rdata,
+  input  logic        reg_error
+);
+
+  logic        core_ready;
+  logic        start_allowed;
+  logic        waiting;
+  logic        start;
+  logic        finish;
+  logic        idle;
+  logic        done;
+  logic [31:0] rdata;
+  logic        error;
+  logic        pending;
+  logic        ready_q;
+  logic        error_q;
+  logic [31:0] rdata_q;
+
+  // An access counts from its setup phase. The cycle with pready high ends it.
+  assign waiting = apb_psel && !ready_q && !pending;
+
+  // Keep the mended bridge's ports and start_allowed flop, which the race check resolves, but start
+  // from the synchronizer output as before the mend, so that the load of the request word sees the
+  // reset's asynchronous assertion.
+  always_ff @(posedge apb_pclk) begin
+    start_allowed <= apb_rst_n_next;
+  end
+
+  // Start only after any handshake left over from an APB reset has ended.
+  assign start = apb_rst_n && waiting && core_ready && idle;
+
+  // end at once while the core side is not ready
+  assign finish = (waiting && !core_ready) || (pending && (!core_ready || done));
+
+  iotlb_cdc u_cdc (
+    .apb_pclk      (apb_pclk),
+    .start         (start),
+    .write         (apb_pwrite),
+    .address       (apb_paddr),
+    .wdata         (apb_pwdata),
+    .core_ready    (core_ready),
+    .idle          (idle),
+    .done          (done),
+    .rdata         (rdata),
+    .error         (error),
+    .clk           (clk),
+    .core_rst_n    (core_rst_n),
+    .reg_req_valid (reg_req_valid),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_rsp_valid (reg_rsp_valid),
+    .reg_rdata     (reg_rdata),
+    .reg_error     (reg_error)
+  );
+
+  // access in flight
+  always_ff @(posedge apb_pclk) begin
+    if (!apb_rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= start || (pending && !finish);
+    end
+  end
+
+  // completion, with an error whenever the core side is not ready
+  always_ff @(posedge apb_pclk) begin
+    if (!apb_rst_n) begin
+      ready_q <= 1'b0;
+      error_q <= 1'b0;
+      rdata_q <= '0;
+    end else begin
+      ready_q <= finish;
+      error_q <= finish && (!core_ready || error);
+      if (finish) begin
+        rdata_q <= core_ready ? rdata : '0;
+      end
+    end
+  end
+
+  // The reset asserts between edges, so pready is also gated directly.
+  assign apb_pready = ready_q && apb_rst_n;
+  assign apb_pslverr = error_q;
+  assign apb_prdata = rdata_q;
+
+endmodule
