@@ -6,7 +6,7 @@ The plan of Auckland-IOTLB was checked before design work against the
 requirements alone, by working concrete cases through it. The design review
 gave findings R1 to R12, and the second review of the plan gave cases S1 to
 S6. The 1 GHz speed grade was checked in the same way and gave G1 to G4.
-Later findings on the released design stand at the end. Each row gives the failing case, its severity, the fix now in the
+Later findings on the released design, E1 and E2, stand at the end. Each row gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
 their ``test=`` argument.
 
@@ -397,3 +397,20 @@ then fixed. No target was eased.
        top that ships.
      - ``test=fault_log`` of the ECO's bench and sign-off of the ECO'd tops
        at commit d702e6f; ``runs/eco_fault_log.rst``
+   * - E2
+     - A CTRL write of 0x6 completes, and after an idle cycle a CTRL write
+       of 0x1 starts. ``apb_presetn`` falls 30 ps before the edge that ends
+       its setup cycle. The synchronizer's output falls at once, inside the
+       setup window of the request flop and the 45 flops of the request
+       word, which it loads and which the APB reset does not clear. The
+       request can rise with a word of mixed bits, and the core side serves
+       a CTRL write of, for example, 0x7, 0x4 or 0x0.
+     - high
+     - The reset term of the bridge's start comes from a flop that takes
+       the synchronizer's first stage, so it changes only at an edge and
+       rises at the same edge as the synchronizer's output. Only
+       ``apb_pready`` keeps the direct gate. No other flop that a reset does
+       not clear takes its data or enable from a synchronizer's output.
+     - ``make check-apb-reset-race``, which models the race and fails on
+       the earlier RTL; the bench's APB and reset tests for the access
+       cycle counts

@@ -36,8 +36,14 @@ Clocks and resets at the boundary
      - APB clock, asynchronous to ``clk``
    * - ``apb_presetn``
      - west
-     - APB reset, active low. Hold it for at least its minimum length
-       (specification, Resets) with the clock running.
+     - APB reset, active low. Assert it at any time and hold it for at
+       least its minimum length (specification, Resets) with the clock
+       running. The other APB inputs must meet their input timing at every
+       ``apb_pclk`` edge, also while ``apb_presetn`` asserts, because the
+       block decides at the edge that ends a setup phase whether to perform
+       the access. A master whose reset clears its outputs asynchronously
+       can leave a register write with mixed bits, so it must clear them at
+       an ``apb_pclk`` edge.
    * - ``scan_mode``
      - west
      - Tie to 0 in functional use.

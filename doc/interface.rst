@@ -1052,6 +1052,11 @@ reset asserts in the middle of a transfer.
      - Waits for the synchronizer's release and for the crossing to go
        idle, then completes normally.
 
+The bridge sees an APB reset at the first ``apb_pclk`` edge after
+``apb_presetn`` falls, and the phase in the table is the one at that edge.
+An access whose request rises at that edge is therefore performed exactly
+once, even when ``apb_presetn`` fell during its setup phase.
+
 When both resets assert together, each domain behaves as above, the access
 in progress is not answered, and the block starts from its reset state. The
 next access after both releases completes normally. After each reset ends, a transfer offered in the

@@ -562,7 +562,14 @@ synchronized inside their own domain by a two-stage reset synchronizer
 edges. Its ``scan_mode`` bypass is built from instantiated kit cells,
 because a synthesized mux added a consensus term through which the raw reset
 pin reached every flop. Every other flop uses the synchronized reset
-synchronously, because the kit's scan flops have no asynchronous reset. The synchronized core reset
+synchronously, because the kit's scan flops have no asynchronous reset. A
+flop that its reset does not clear never takes its data or enable from a
+synchronizer's output, because that output falls between edges and would
+reach the flop inside its setup window. The APB bridge's ``start``, which
+raises the crossing's request and loads the request word, takes its reset
+term from a flop on the synchronizer's first stage (``start_allowed``). That
+flop falls at the first edge in reset and rises at the same edge as the
+synchronizer's output, so the access cycle counts do not change. The synchronized core reset
 is registered again in the spine opposite each slice before it enters the
 slice. The reset is ORed into every clock-gate enable, and the slice's root
 gate is open while the reset is asserted, so the reset reaches every flop.

@@ -54,7 +54,7 @@ RACE_UNMENDED_RTL = rtl/iotlb_pkg.sv $(filter-out rtl/iotlb_pkg.sv rtl/iotlb_apb
   tests/cases/apb_reset_race/iotlb_apb_unmended.sv
 
 .PHONY: check-apb-reset-race
-check-apb-reset-race: $(CHECKED_SOURCE_RULE)
+check-apb-reset-race:
 	$(call run_check,check_apb_reset_race,$(call check_apb_reset_race,$(RESET_RTL),$(CHECKS_DIR)/apb_reset_race))
 
 # SLVT share of each level and of the whole block

@@ -3,6 +3,7 @@
 module iotlb_apb (
   input  logic        apb_pclk,
   input  logic        apb_rst_n,
+  input  logic        apb_rst_n_next,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -24,6 +25,7 @@ module iotlb_apb (
 );
 
   logic        core_ready;
+  logic        start_allowed;
   logic        waiting;
   logic        start;
   logic        finish;
@@ -39,8 +41,15 @@ module iotlb_apb (
   // An access counts from its setup phase. The cycle with pready high ends it.
   assign waiting = apb_psel && !ready_q && !pending;
 
+  // The request and its word are not cleared by the APB reset, so their load must not see the
+  // reset's asynchronous assertion. This copy of the synchronized reset falls at the first edge in
+  // reset and rises at the same edge as the synchronizer's output.
+  always_ff @(posedge apb_pclk) begin
+    start_allowed <= apb_rst_n_next;
+  end
+
   // Start only after any handshake left over from an APB reset has ended.
-  assign start = apb_rst_n && waiting && core_ready && idle;
+  assign start = start_allowed && waiting && core_ready && idle;
 
   // end at once while the core side is not ready
   assign finish = (waiting && !core_ready) || (pending && (!core_ready || done));

@@ -4,7 +4,8 @@ module iotlb_reset_sync (
   input  logic clk,
   input  logic rst_n_async,
   input  logic scan_mode,
-  output logic rst_n_sync
+  output logic rst_n_sync,
+  output logic rst_n_next
 );
 
   logic first_stage;
@@ -20,6 +21,9 @@ module iotlb_reset_sync (
       second_stage <= first_stage;
     end
   end
+
+  // value that the output takes at the next edge
+  assign rst_n_next = first_stage;
 
   // pass the pin through in test
   // Build the bypass from kit cells, because a synthesized mux adds a consensus term that lets
