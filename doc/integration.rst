@@ -33,7 +33,8 @@ Clocks and resets at the boundary
        release it at any time.
    * - ``apb_pclk``
      - west
-     - APB clock, asynchronous to ``clk``
+     - APB clock, asynchronous to ``clk``. You can stop it between accesses
+       while neither reset is asserted.
    * - ``apb_presetn``
      - west
      - APB reset, active low. Assert it at any time and hold it for at

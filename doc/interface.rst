@@ -471,8 +471,12 @@ counts ``apb_pclk`` cycles from the setup phase to the cycle with
    * - Setup phase right after the previous access's last cycle
      - 6
      - As the register answers
-   * - Setup phase in the first cycle after ``apb_presetn`` rises
+   * - Setup phase in the first cycle that begins after ``apb_presetn``
+       rises
      - 6
+     - As the register answers
+   * - Setup phase in the cycle in which ``apb_presetn`` rises
+     - 7
      - As the register answers
    * - While the core side is not ready
      - 2
@@ -553,7 +557,7 @@ between accesses.
    * - [0]
      - Count enable
      - The four counters count while this bit is 1. Every write to ``CTRL``
-       sets it, so write 0x3 to clear the counters and keep counting.
+       writes it, so write 0x3 to clear the counters and keep counting.
    * - [1]
      - Clear counters
      - Writing 1 sets the four counters to zero. Reads as 0.
@@ -596,8 +600,7 @@ between accesses.
      - A fault response has been delivered since the log was cleared
    * - [29:28]
      - Port
-     - Port of the latest fault response. When several ports deliver a
-       fault in one cycle, the highest-numbered port is logged.
+     - Port of the latest fault response
    * - [11:0]
      - Tag
      - Source tag of the latest fault response
@@ -606,11 +609,14 @@ The counters count responses when they are delivered at a port (valid and
 ready at one edge), up to four in a cycle, and invalidations when
 ``inv_cpl_valid`` pulses. A response counts when the count enable is 1 at the
 edge where it is delivered, and a read shows it three cycles later. A read
-shows an invalidation two cycles later. The counters are 32 bits wide and
-wrap. A ``CTRL`` write with bit 1 set zeroes them at its edge, and the
-responses delivered at that edge or the one before are not counted. A read
-shows a fault in ``FAULT_LOG`` two cycles after the edge where it is
-delivered. The count enable does not affect ``FAULT_LOG``, and clearing the
+shows an invalidation two cycles later. The count enable gates invalidation
+completions in the same way. A response delivered at the edge of a ``CTRL``
+write counts under the old enable. The counters are 32 bits wide and wrap. A
+``CTRL`` write with bit 1 set zeroes them at its edge, and the responses and
+invalidation completions at that edge or the one before are not counted.
+Each fault delivered at edge E overwrites Port and Tag of ``FAULT_LOG`` at
+E + 1, with the highest-numbered port when several deliver a fault at E, and
+a read shows it two cycles after E. The count enable does not affect ``FAULT_LOG``, and clearing the
 counters does not clear it. A ``CTRL`` write with bit 2 set wins over a fault
 delivered at the same edge or the one before. Reading a register has no side
 effect.
@@ -968,7 +974,9 @@ reset asserts in the middle of a transfer.
    * - Translation request
      - ``trN_req_ready`` falls as soon as ``rst_n`` falls, so no request is
        accepted during the reset. A request presented then stays pending at
-       the client and is taken after the reset.
+       the client and is taken after the reset. ``trN_req_ready`` rises at
+       the fourth ``clk`` edge after ``rst_n`` rises, and ``inv_req_ready``
+       no later.
    * - Translation response
      - A response can still be transferred at the first ``clk`` edge after
        ``rst_n`` falls. After that edge ``trN_rsp_valid`` is low until a
@@ -994,7 +1002,8 @@ reset asserts in the middle of a transfer.
    * - APB
      - The APB slave keeps running. The outcome of an access depends on its
        phase when the reset asserts, as the table APB access across a core
-       reset alone gives.
+       reset alone gives. An access whose setup phase begins three or more
+       ``apb_pclk`` cycles after ``rst_n`` rises completes normally.
    * - Slice links
      - The slices enter and leave reset two edges after the top. Every
        credit count, level and queue starts again from its reset value.
@@ -1040,7 +1049,9 @@ reset asserts in the middle of a transfer.
 
    * - Phase when ``apb_presetn`` falls
      - Outcome of the access
-   * - Setup phase, request not yet raised
+   * - Setup phase, request not yet raised (an access whose setup phase
+       directly follows the previous access raises its request at the end
+       of its first access cycle)
      - Not performed.
    * - Request raised, up to the acknowledge
      - Performed exactly once in the core registers. The answer is

@@ -86,9 +86,10 @@ Storage in a slice
 ------------------
 
 The set index is VPN[7:0]. The slice is chosen by an XOR fold of VPN[35:8]
-into three bits (``slice_of`` in the package), and the tag stores
-VPN[35:8], so slice, set and tag together give the whole VPN. Large pages are
-installed as 4 KB entries with their page size recorded.
+into three bits (``slice_of`` in the package): bit i of VPN[35:8], counting
+from VPN[8], goes to fold bit i mod 3. The tag stores VPN[35:8], so slice,
+set and tag together give the whole VPN. Large pages are installed as 4 KB
+entries with their page size recorded.
 
 .. list-table::
    :header-rows: 1
@@ -330,13 +331,13 @@ chosen in this order:
 #. otherwise the pseudo-LRU victim.
 
 An install points the set's pseudo-LRU bits away from the installed way, and
-a hit does the same for the hit way. The write slot always writes the way's
-valid bit, because the tag macro has already been written. It sets the bit
-when the entry may install and clears it otherwise. The fault bit, the
-not-to-install mark and ``flush_mask`` are checked at the end of the write's
-E4 cycle, not when the fill arrives, so a flush, clear or page invalidate
-that reaches the entry while the install is under way still stops it. A
-clear wins over an install or hit write of the valid bits at the same edge.
+a hit does the same for the hit way. A faulted fill is never installed. The
+not-to-install mark and ``flush_mask`` are checked when the way is chosen,
+and an entry refused then writes nothing. A mark or flush that reaches the
+entry after that is caught at the write, which then clears the chosen way's
+valid bit, so a flush, clear or page invalidate that reaches the entry while
+the install is under way still stops it. A clear wins over an install or hit
+write of the valid bits at the same edge.
 
 An entry is answered but not installed when its fill carries the fault bit,
 when its context ID is flushing, or when the entry has been marked not to be
@@ -354,7 +355,8 @@ It is freed when every request is answered, its install is written or
 refused, and its open window has ended.
 An entry stays open to merging until three cycles after its install write,
 so a lookup that read the set just before the write finds the entry still
-open and takes the fill's result, instead of walking again. The merge
+open and takes the fill's result, instead of walking again. An entry
+answered without an install stays open until its own request is answered. The merge
 decision is made one cycle after the set is read, and with that timing the
 pipeline model passes even with no open window, so the three cycles are
 margin. A faulted entry, or one not installed because its context ID is
@@ -372,7 +374,8 @@ The context table gives each active PASID a 5-bit context ID that does not
 depend on its place in the table. The table has 8 sets of 4 ways. Each entry
 holds a valid bit, a pending bit, the PASID and the ID, and each set has
 tree pseudo-LRU bits. The set is an XOR fold of the PASID into three bits
-(``ctx_set_of`` in the package). All four ports look up the table in every
+(``ctx_set_of`` in the package), in which bit i of the PASID goes to fold
+bit i mod 3. All four ports look up the table in every
 cycle, and at most one entry is allocated per cycle.
 
 Every ID is free, active or flushing.
@@ -406,6 +409,15 @@ get IDs is free. Because there are exactly as many IDs as entries, the free
 and flushing IDs always number at least as many as the pending entries, so a
 pending entry always gets an ID once a flush ends. All 32 contexts can stay
 resident, and no context is recycled except by eviction or invalidation.
+
+A new entry takes the lowest-numbered empty way of its set. Every lookup
+that matches an entry and every allocation touches that way. The touches of
+the cycle that ends at edge E update the set's tree at E + 1, one edge late
+to keep the tree off the match path. Each node then points away from the
+touched side, and a node whose two sides were both touched in that cycle
+keeps its value, so the order of several lookups of one set in one cycle
+does not matter. An eviction follows the tree from its root and takes the
+other side at a node whose chosen side holds no way that is not pending.
 
 A request whose context is pending waits in its issue window, and the other
 entry of that window may pass it. A port stalls only when both of its
@@ -545,7 +557,8 @@ a range sweep, and the sweep takes every slot. A range invalidation
 accepted with no request outstanding and no sweep under way therefore
 completes within 288 cycles of its acceptance: one pass of 256 sets at a set
 a cycle, and at most 32 cycles for the context look-up and the handshakes
-across the spine.
+across the spine. Every other type completes within 32 cycles under the same
+conditions.
 
 Every command from the top to a slice is either a level held until the slice
 acknowledges it (clear, range, flush mask) or a valid that opens the slice's
@@ -611,9 +624,7 @@ the first at which the slice runs.
        core reset's first ``clk`` edge. Four cycles and the release cover
        this when both resets are asserted together.
 
-With a core reset shorter than its minimum, nothing hangs and no stale
-answer is given, but a register write can take effect and still be answered
-with an error. At power-up, ``rst_n`` must be asserted no later than
+A core reset shorter than its minimum is not supported. At power-up, ``rst_n`` must be asserted no later than
 ``apb_presetn``, because the crossing's synchronizers and request flop are
 not cleared by the APB reset.
 
