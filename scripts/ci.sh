@@ -31,9 +31,10 @@ slice_jobs="${CI_SLICE_JOBS:-4}"
 bench_jobs="${CI_BENCH_JOBS:-2}"
 checks=(top-bench top-mutants slice-bench slice-mutants model-selftest bench-watch model-figures model-figures-faults handoff-figures-faults slice-flow slice-equivalence
   slice-floorplan slice-floorplan-faults setup-faults slice-early top-place top-early top-floorplan top-floorplan-faults
-  slice-early-1ghz top-early-1ghz bump-sources bump-sources-faults)
+  slice-early-1ghz top-early-1ghz bump-sources bump-sources-faults apb-reset-race)
 
-# lanes 1 and 2: the top's mutants, and beside them its sources, bench and coverage
+# lanes 1 and 2: the top's mutants, and beside them its sources, bench and coverage, then the
+# APB reset race on the RTL
 (
   run_check top-mutants signoff run signoff/iotlb_top.toml -j "${top_jobs}" \
     --only mutants --out build/ci/top-mutants
@@ -41,6 +42,7 @@ checks=(top-bench top-mutants slice-bench slice-mutants model-selftest bench-wat
 (
   run_check top-bench signoff run signoff/iotlb_top.toml -j "${bench_jobs}" \
     --only lock,design,bench,coverage --out build/ci/top-bench
+  run_check apb-reset-race make check-apb-reset-race
 ) &
 
 # lanes 3 and 4: the slice's mutants, and beside them its sources, bench, coverage and reference
