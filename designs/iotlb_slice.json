@@ -37,6 +37,7 @@
       "rtl/iotlb_ptw_if.sv",
       "rtl/iotlb_regs.sv",
       "rtl/iotlb_req_xbar.sv",
+      "rtl/iotlb_reset_clocked.sv",
       "rtl/iotlb_reset_sync.sv",
       "rtl/iotlb_rsp_xbar.sv",
       "rtl/iotlb_top.sv",

@@ -406,9 +406,9 @@ then fixed. No target was eased.
        request can rise with a word of mixed bits, and the core side serves
        a CTRL write of, for example, 0x7, 0x4 or 0x0.
      - high
-     - The reset term of the bridge's start comes from a flop that takes
-       the synchronizer's first stage, so it changes only at an edge and
-       rises at the same edge as the synchronizer's output. Only
+     - The bridge takes its reset from a synchronizer of its own whose
+       second stage has no clear, so it changes only at an edge and rises
+       at the same edge as the reset synchronizer's output. Only
        ``apb_pready`` keeps the direct gate. No other flop that a reset does
        not clear takes its data or enable from a synchronizer's output.
      - ``make check-apb-reset-race``, which models the race and fails on

@@ -378,8 +378,8 @@ in the specification under Scan, and each holds flops of one clock domain.
      - ``scan_in`` inverted
    * - 19
      - ``apb_pclk``
-     - 56
-     - ``scan_in``, as shifted in
+     - 57
+     - ``scan_in`` inverted
    * - 20 + 12 s to 30 + 12 s, for slice s from 0 to 7
      - ``clk``
      - 305 each (slice chains 0 to 10)
@@ -398,7 +398,8 @@ and they are the same in both grades (``runs/release_1.2.rst``).
 Shift runs both clocks at the shift frequency of the specification under
 Clocking. Hold ``scan_mode`` at 1 throughout a test. The reset synchronizers
 then pass ``rst_n`` and ``apb_presetn`` straight through, so the resets are
-under the tester's control. ``scan_en`` selects shift in every scan flop and
+under the tester's control. The APB bridge's own reset comes from a scan
+flop on chain 19. ``scan_en`` selects shift in every scan flop and
 opens every clock gate.
 
 Estimates

@@ -74,10 +74,10 @@ Levels and units
      - slice
      - Sweep over the 256 sets for flushing context IDs and for ranges
    * - ``iotlb_sram_256x64``, ``iotlb_clock_gate``, ``iotlb_sync``,
-       ``iotlb_reset_sync``
+       ``iotlb_reset_sync``, ``iotlb_reset_clocked``
      - both
      - Wrappers for the SRAM macro, the clock gate, the synchronizer and the
-       reset synchronizer
+       reset synchronizers, one asserting at once and one at a clock edge
 
 The slice is instantiated without parameter overrides and does not know its
 own index. The top adds the slice number to every miss ID.
@@ -578,11 +578,12 @@ pin reached every flop. Every other flop uses the synchronized reset
 synchronously, because the kit's scan flops have no asynchronous reset. A
 flop that its reset does not clear never takes its data or enable from a
 synchronizer's output, because that output falls between edges and would
-reach the flop inside its setup window. The APB bridge's ``start``, which
-raises the crossing's request and loads the request word, takes its reset
-term from a flop on the synchronizer's first stage (``start_allowed``). That
-flop falls at the first edge in reset and rises at the same edge as the
-synchronizer's output, so the access cycle counts do not change. The synchronized core reset
+reach the flop inside its setup window. The APB bridge's ``start`` raises
+the crossing's request and loads the request word, so the bridge takes its
+reset from a synchronizer of its own (``iotlb_reset_clocked``), whose second
+stage has no clear. Its output falls at the first edge in reset and rises at
+the same edge as ``iotlb_reset_sync``'s output, so the access cycle counts do
+not change. Only ``apb_pready`` takes the output that asserts at once. The synchronized core reset
 is registered again in the spine opposite each slice before it enters the
 slice. The reset is ORed into every clock-gate enable, and the slice's root
 gate is open while the reset is asserted, so the reset reaches every flop.
@@ -947,10 +948,11 @@ domain per chain, stitched by placement. The shift mode runs both clocks at
 
 All 116 chains leave the top on the west edge. ``scan_en`` drives the test
 enable of every clock gate through its own buffer tree. ``scan_mode`` is
-static and makes every reset synchronizer pass its reset pin straight
-through, so the resets are controlled from the pins during test. The reset
-synchronizer flops are left out of the chains, and no chain ends on a
-synchronizer's first stage. In the RTL the ``scan_out`` ports are tied low,
+static and makes each ``iotlb_reset_sync`` pass its reset pin straight
+through, so the resets are controlled from the pins during test. The APB
+bridge's ``iotlb_reset_clocked`` has no bypass, because its second stage is
+a scan flop on a chain. The flops with an asynchronous clear are left out of
+the chains, and no chain ends on a synchronizer's first stage. In the RTL the ``scan_out`` ports are tied low,
 and the chains are stitched in layout.
 
 A slice holds about 4,000 flops (1,024 valid bits, 768 pseudo-LRU bits,

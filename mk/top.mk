@@ -8,7 +8,7 @@ TOP_SDC := constraints/$(TOP_CONFIG).func.sdc
 TOP_SHIFT_SDC := constraints/$(TOP_CONFIG).shift.sdc
 TOP_RTL := rtl/iotlb_pkg.sv rtl/iotlb_top.sv rtl/iotlb_port_in.sv rtl/iotlb_ctx.sv rtl/iotlb_req_xbar.sv \
   rtl/iotlb_rsp_xbar.sv rtl/iotlb_ptw_if.sv rtl/iotlb_inv.sv rtl/iotlb_apb.sv rtl/iotlb_cdc.sv rtl/iotlb_regs.sv \
-  rtl/iotlb_reset_sync.sv rtl/iotlb_sync.sv rtl/iotlb_clock_gate.sv
+  rtl/iotlb_reset_sync.sv rtl/iotlb_reset_clocked.sv rtl/iotlb_sync.sv rtl/iotlb_clock_gate.sv
 TOP_COMMON := $(TOP_FLOW)/settings.tcl flow/kit.tcl flow/extract.tcl $(LAYOUT_HOOKS)
 
 # the slice by its placed abstract; SLICE_VIEW_DIR may point elsewhere while the slice is rebuilt

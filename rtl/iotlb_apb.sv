@@ -2,8 +2,8 @@
 
 module iotlb_apb (
   input  logic        apb_pclk,
+  input  logic        apb_presetn,
   input  logic        apb_rst_n,
-  input  logic        apb_rst_n_next,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -24,8 +24,8 @@ module iotlb_apb (
   input  logic        reg_error
 );
 
+  logic        bridge_rst_n;
   logic        core_ready;
-  logic        start_allowed;
   logic        waiting;
   logic        start;
   logic        finish;
@@ -38,18 +38,20 @@ module iotlb_apb (
   logic        error_q;
   logic [31:0] rdata_q;
 
+  // The request and its word are not cleared by the APB reset, so the reset that starts an access
+  // must change only at an edge. The bridge takes its own synchronizer, whose output falls at the
+  // first edge in reset and rises with apb_rst_n. Only apb_pready takes apb_rst_n, to fall at once.
+  iotlb_reset_clocked u_reset_clocked (
+    .clk           (apb_pclk),
+    .rst_n_async   (apb_presetn),
+    .rst_n_clocked (bridge_rst_n)
+  );
+
   // An access counts from its setup phase. The cycle with pready high ends it.
   assign waiting = apb_psel && !ready_q && !pending;
 
-  // The request and its word are not cleared by the APB reset, so their load must not see the
-  // reset's asynchronous assertion. This copy of the synchronized reset falls at the first edge in
-  // reset and rises at the same edge as the synchronizer's output.
-  always_ff @(posedge apb_pclk) begin
-    start_allowed <= apb_rst_n_next;
-  end
-
   // Start only after any handshake left over from an APB reset has ended.
-  assign start = start_allowed && waiting && core_ready && idle;
+  assign start = bridge_rst_n && waiting && core_ready && idle;
 
   // end at once while the core side is not ready
   assign finish = (waiting && !core_ready) || (pending && (!core_ready || done));
@@ -78,7 +80,7 @@ module iotlb_apb (
 
   // access in flight
   always_ff @(posedge apb_pclk) begin
-    if (!apb_rst_n) begin
+    if (!bridge_rst_n) begin
       pending <= 1'b0;
     end else begin
       pending <= start || (pending && !finish);
@@ -87,7 +89,7 @@ module iotlb_apb (
 
   // completion, with an error whenever the core side is not ready
   always_ff @(posedge apb_pclk) begin
-    if (!apb_rst_n) begin
+    if (!bridge_rst_n) begin
       ready_q <= 1'b0;
       error_q <= 1'b0;
       rdata_q <= '0;

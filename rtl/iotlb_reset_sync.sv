@@ -4,8 +4,7 @@ module iotlb_reset_sync (
   input  logic clk,
   input  logic rst_n_async,
   input  logic scan_mode,
-  output logic rst_n_sync,
-  output logic rst_n_next
+  output logic rst_n_sync
 );
 
   logic first_stage;
@@ -21,9 +20,6 @@ module iotlb_reset_sync (
       second_stage <= first_stage;
     end
   end
-
-  // value that the output takes at the next edge
-  assign rst_n_next = first_stage;
 
   // pass the pin through in test
   // Build the bypass from kit cells, because a synthesized mux adds a consensus term that lets

@@ -67,7 +67,6 @@ module iotlb_top
   // resets
   logic                       core_rst_n;
   logic                       apb_rst_n;
-  logic                       apb_rst_n_next;
   logic [SLICES-1:0]          slice_rst_n;
   logic [PORTS-1:0]           port_rst_n;
   logic                       ctx_rst_n;
@@ -164,16 +163,14 @@ module iotlb_top
     .clk         (clk),
     .rst_n_async (rst_n),
     .scan_mode   (scan_mode),
-    .rst_n_sync  (core_rst_n),
-    .rst_n_next  ()
+    .rst_n_sync  (core_rst_n)
   );
 
   iotlb_reset_sync u_apb_reset (
     .clk         (apb_pclk),
     .rst_n_async (apb_presetn),
     .scan_mode   (scan_mode),
-    .rst_n_sync  (apb_rst_n),
-    .rst_n_next  (apb_rst_n_next)
+    .rst_n_sync  (apb_rst_n)
   );
 
   // The synchronizer output only gates the ready outputs and the link request.
@@ -367,8 +364,8 @@ module iotlb_top
   // APB bridge and core registers
   iotlb_apb u_apb (
     .apb_pclk      (apb_pclk),
+    .apb_presetn   (apb_presetn),
     .apb_rst_n     (apb_rst_n),
-    .apb_rst_n_next (apb_rst_n_next),
     .apb_psel      (apb_psel),
     .apb_penable   (apb_penable),
     .apb_pwrite    (apb_pwrite),

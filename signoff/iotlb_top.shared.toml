@@ -22,12 +22,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by placement after synthesis, and the RTL ties the top's scan outputs low"
 
-# Both resets assert asynchronously and reach only their two-stage synchronizers.
+# Both resets assert asynchronously and reach only two-stage synchronizers: each its own, and the
+# APB reset also the APB bridge's, whose second stage has no clear.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
-reason = "outside resets, released through iotlb_reset_sync"
+reason = "outside resets, released through iotlb_reset_sync, and the APB reset also through iotlb_reset_clocked"
 
 # APB to core: the request level, then the access word that it qualifies
 [[crossing]]

@@ -437,7 +437,8 @@ module apb_reset_race_tb;
 
   // every flop of the APB clock domain
   task automatic blend_apb_flops();
-    `RACE_BLEND(u_apb.start_allowed)
+    `RACE_BLEND(u_apb.u_reset_clocked.first_stage)
+    `RACE_BLEND(u_apb.u_reset_clocked.second_stage)
     `RACE_BLEND(u_apb.pending)
     `RACE_BLEND(u_apb.ready_q)
     `RACE_BLEND(u_apb.error_q)

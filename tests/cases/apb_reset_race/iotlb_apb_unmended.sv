@@ -2,8 +2,8 @@
 
 module iotlb_apb (
   input  logic        apb_pclk,
+  input  logic        apb_presetn,
   input  logic        apb_rst_n,
-  input  logic        apb_rst_n_next,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -25,7 +25,7 @@ module iotlb_apb (
 );
 
   logic        core_ready;
-  logic        start_allowed;
+  logic        bridge_rst_n;
   logic        waiting;
   logic        start;
   logic        finish;
@@ -41,12 +41,14 @@ module iotlb_apb (
   // An access counts from its setup phase. The cycle with pready high ends it.
   assign waiting = apb_psel && !ready_q && !pending;
 
-  // Keep the mended bridge's ports and start_allowed flop, which the race check resolves, but start
-  // from the synchronizer output as before the mend, so that the load of the request word sees the
-  // reset's asynchronous assertion.
-  always_ff @(posedge apb_pclk) begin
-    start_allowed <= apb_rst_n_next;
-  end
+  // Keep the mended bridge's ports and its clocked synchronizer, whose flops the race check
+  // resolves, but start and reset from the synchronizer output as before the mend, so that the load
+  // of the request word sees the reset's asynchronous assertion.
+  iotlb_reset_clocked u_reset_clocked (
+    .clk           (apb_pclk),
+    .rst_n_async   (apb_presetn),
+    .rst_n_clocked (bridge_rst_n)
+  );
 
   // Start only after any handshake left over from an APB reset has ended.
   assign start = apb_rst_n && waiting && core_ready && idle;
