@@ -67,7 +67,7 @@ and you must cover it in the chip's own uncertainty.
 
 The views carry these insertion delays from each clock pin to the block's
 registers, as their ``min_clock_tree_path`` and ``max_clock_tree_path``
-arcs at the smallest input slew (``FIGURES.rst`` of each grade's release 1.2
+arcs at the smallest input slew (``FIGURES.rst`` of each grade's release 1.2.1
 hand-off set), in ps, shortest to longest with the spread in brackets:
 
 .. list-table::
@@ -82,33 +82,33 @@ hand-off set), in ps, shortest to longest with the spread in brackets:
    * - ``iotlb_top_SS.lib``
      - SS
      - ``apb_pclk``
-     - 55.2 to 67.3 (12.1)
-     - 73.5 to 86.2 (12.7)
+     - 60.5 to 83.5 (23.0)
+     - 70.0 to 82.7 (12.7)
    * - ``iotlb_top_SS.lib``
      - SS
      - ``clk``
-     - 409.1 to 498.9 (89.9)
-     - 390.8 to 482.0 (91.3)
+     - 379.8 to 486.7 (106.9)
+     - 399.6 to 495.8 (96.2)
    * - ``iotlb_top_TT.lib``
      - TT
      - ``apb_pclk``
-     - 45.1 to 54.1 (9.0)
-     - 58.6 to 67.9 (9.3)
+     - 49.2 to 69.4 (20.2)
+     - 55.8 to 65.3 (9.5)
    * - ``iotlb_top_TT.lib``
      - TT
      - ``clk``
-     - 313.0 to 379.9 (66.9)
-     - 300.4 to 373.4 (73.0)
+     - 289.0 to 368.6 (79.7)
+     - 304.0 to 377.8 (73.8)
    * - ``iotlb_top_FF.lib``
      - FF
      - ``apb_pclk``
-     - 39.1 to 46.7 (7.6)
-     - 49.8 to 57.7 (7.9)
+     - 42.4 to 61.2 (18.8)
+     - 47.5 to 55.9 (8.4)
    * - ``iotlb_top_FF.lib``
      - FF
      - ``clk``
-     - 258.7 to 317.6 (58.9)
-     - 249.3 to 312.3 (63.0)
+     - 238.0 to 309.4 (71.3)
+     - 249.8 to 310.1 (60.3)
    * - ``iotlb_slice_SS.lib``
      - SS
      - ``clk``
@@ -306,9 +306,9 @@ again.
 Sign-off's drop analysis feeds each rail from 65 ``VDD`` and 70 ``VSS``
 bumps over the block (``signoff/iotlb_top.bumps.toml``, which both grades'
 configurations read), each given as three points on the strap under its
-pad. In the release 1.2 run the block drew 196.9 mW in the 900 MHz grade
-and 217.6 mW in the 1 GHz grade over the bench's full-load window at 0.7 V,
-which is 281 mA and 311 mA on each rail. ``make check-bump-current`` sums,
+pad. In the release 1.2.1 run the block drew 197.2 mW in the 900 MHz grade
+and 218.5 mW in the 1 GHz grade over the bench's full-load window at 0.7 V,
+which is 282 mA and 312 mA on each rail. ``make check-bump-current`` sums,
 for each bump, the current that leaves its points in sign-off's current map
 of the grid, and checks that the bumps together carry the rail's current:
 
@@ -327,27 +327,27 @@ of the grid, and checks that the bumps together carry the rail's current:
      - ``VDD``
      - 65
      - 12.76, at (439, 44) um
-     - 3.41
+     - 3.25
      - 0.64
      - 4.07
    * - 900 MHz
      - ``VSS``
      - 70
-     - 12.45, at (264, 219) um
-     - 2.31
+     - 12.46, at (264, 219) um
+     - 2.30
      - 0.64
-     - 4.49
+     - 4.50
    * - 1 GHz
      - ``VDD``
      - 65
      - 14.10, at (439, 44) um
-     - 3.70
+     - 3.78
      - 0.70
-     - 4.49
+     - 4.50
    * - 1 GHz
      - ``VSS``
      - 70
-     - 13.75, at (264, 219) um
+     - 13.78, at (264, 219) um
      - 2.55
      - 0.71
      - 4.97
@@ -392,8 +392,8 @@ in the specification under Scan, and each holds flops of one clock domain.
 Every scan flop of the kit has only an inverting output, so a chain with
 an odd count of flops returns its input inverted. The lengths and the
 inversion are what the project's scan shift check measured on the routed
-netlists of the release 1.2 run, by shifting a pattern through each chain,
-and they are the same in both grades (``runs/release_1.2.rst``).
+netlists of the release 1.2.1 run, by shifting a pattern through each
+chain, and they are the same in both grades (``runs/release_1.2.1.rst``).
 
 Shift runs both clocks at the shift frequency of the specification under
 Clocking. Hold ``scan_mode`` at 1 throughout a test. The reset synchronizers
@@ -470,10 +470,10 @@ mode at SS, TT and FF (``runs/handoff_read.rst``).
 Sign-off status
 ===============
 
-Release 1.2 is described in ``doc/release-1.2.rst``. In its clean-checkout
-run of commit 188efae (``runs/release_1.2.rst``) the slice and the top of
-both grades passed their whole sign-off runs, and every project check of
-both grades passed in the same run. The drop and
+Release 1.2.1 is described in ``doc/release-1.2.1.rst``. In its
+clean-checkout run of commit 7af2f66 (``runs/release_1.2.1.rst``) the slice
+and the top of both grades passed their whole sign-off runs, and every
+project check of both grades passed in the same run. The drop and
 power figures rest on the SRAM's typical-only power view, so they are
 estimates.
 
@@ -483,12 +483,11 @@ Open items
 * Top mutants 2 and 18 survive sign-off's draw in both grades. The slice
   watch catches both in the project's simulator runs, but sign-off's bench
   may not look inside the design (``runs/bench_mutants.rst``).
-* In the 1 GHz grade the top's part of the ``req_valid`` and ``flush_done``
-  paths is over the slice's budget by 0.1 and 41 ps. Flat timing of the
-  whole block passes, so the sum fits, and a second round of budgets,
-  derived from the released top, is met by the released slice in every
-  group (``runs/release_1.2.rst``). The hand-off's views are those of the
-  routed layouts and do not depend on the budgets.
-* Flat hold at FF is +1.8 ps (900 MHz) and +0.7 ps (1 GHz), on input port
+* In the 1 GHz grade the top's part of the ``req_valid`` path, the level
+  inputs and the slice outputs other than the responses is over the slice's
+  budget by 18.4, 19.3 and 56.5 ps. Flat timing of the whole block passes,
+  so the sum fits (``runs/release_1.2.1.rst``). The hand-off's views are
+  those of the routed layouts and do not depend on the budgets.
+* Flat hold at FF is +9.1 ps (900 MHz) and +1.2 ps (1 GHz), on input port
   paths at their 0 ps minimum delay. Keep the chip's own hold margin at the
-  translation ports.
+  walker and translation ports.

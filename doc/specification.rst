@@ -618,8 +618,8 @@ the first at which the slice runs.
        ``ptw_link_req``.
    * - ``apb_presetn``
      - 4 ``apb_pclk`` cycles
-     - The bridge needs only one ``apb_pclk`` edge in reset, which the
-       synchronizer's two-edge release already gives. At power-up the
+     - The bridge needs two ``apb_pclk`` edges in reset, the first for its
+       own synchronizer to fall and the second to clear its flops. At power-up the
        crossing's flags are known only once the core reset has cleared the
        core side, which the APB side sees three ``apb_pclk`` edges after the
        core reset's first ``clk`` edge. Four cycles and the release cover

@@ -68,6 +68,11 @@ grade_1ghz_budgets_round2     top      change stage      +23.3        0         
 eco_fault_log (2cd7caf)       top      ECO, sign-off     +47.2        0           +9.9        not read    0      6,450
 eco_fault_log, 1 GHz          top      ECO, sign-off     +27.4        0           +8.1        not read    0      6,542
 eco_fault_log, 1 GHz          flat     own check         +27.7        0           -0.2        n/a         n/a    n/a
+apb_reset_race (c2fea61)      top      stopped           n/a          n/a         n/a         not read    n/a    not kept
+release_1.2.1 (7af2f66)       slice    sign-off          +109.1       0           +10.2       0           0      2,763
+release_1.2.1 (7af2f66)       top      sign-off          +84.0        0           +9.9        0           0      6,491
+release_1.2.1, 1 GHz          slice    sign-off          +12.0        0           +9.3        0           0      2,786
+release_1.2.1, 1 GHz          top      sign-off          +23.6        0           +9.5        0           0      6,804
 ============================  =======  ================  ===========  ==========  ==========  ==========  =====  ===========
 
 The eco_fault_log rows are the ECO'd tops of the working build, whose base databases are release

@@ -53,19 +53,19 @@ iotlb_top,bench_idle_start_ns,14670
 iotlb_top,bench_lookups_per_kcycle,3426
 iotlb_top,bench_walker_latency_mean_cycles,40
 iotlb_top,bench_window_cycles,10044
-iotlb_top,cell_area_um2,6449.03
+iotlb_top,cell_area_um2,6490.58
 iotlb_top,core_area_um2,37456
 iotlb_top,die_area_um2,182790
-iotlb_top,excepted_endpoints,1072
+iotlb_top,excepted_endpoints,1074
 iotlb_top,exceptions,17
-iotlb_top,hold_slack_ns,0.010083
+iotlb_top,hold_slack_ns,0.009929
 iotlb_top,max_delays_ns,1.1
 iotlb_top,period_ns,1.111
-iotlb_top,power_mw,196.939
-iotlb_top,setup_slack_ns,0.047239
-iotlb_top,synth_cells,28095
-iotlb_top,timed_endpoints,33474
-iotlb_top,wire_length_um,868562
+iotlb_top,power_mw,197.159
+iotlb_top,setup_slack_ns,0.084013
+iotlb_top,synth_cells,28550
+iotlb_top,timed_endpoints,33479
+iotlb_top,wire_length_um,882587
 iotlb_top_1ghz,bench_churn_interval_cycles,128
 iotlb_top_1ghz,bench_flushing_percent,100
 iotlb_top_1ghz,bench_full_end_ns,12488
@@ -76,16 +76,16 @@ iotlb_top_1ghz,bench_idle_start_ns,13248
 iotlb_top_1ghz,bench_lookups_per_kcycle,3433
 iotlb_top_1ghz,bench_walker_latency_mean_cycles,40
 iotlb_top_1ghz,bench_window_cycles,10022
-iotlb_top_1ghz,cell_area_um2,6540.82
+iotlb_top_1ghz,cell_area_um2,6803.95
 iotlb_top_1ghz,core_area_um2,37456
 iotlb_top_1ghz,die_area_um2,182790
-iotlb_top_1ghz,excepted_endpoints,1072
+iotlb_top_1ghz,excepted_endpoints,1074
 iotlb_top_1ghz,exceptions,17
-iotlb_top_1ghz,hold_slack_ns,0.008067
+iotlb_top_1ghz,hold_slack_ns,0.009468
 iotlb_top_1ghz,max_delays_ns,1
 iotlb_top_1ghz,period_ns,1
-iotlb_top_1ghz,power_mw,217.645
-iotlb_top_1ghz,setup_slack_ns,0.027468
-iotlb_top_1ghz,synth_cells,28913
-iotlb_top_1ghz,timed_endpoints,33474
-iotlb_top_1ghz,wire_length_um,874594
+iotlb_top_1ghz,power_mw,218.489
+iotlb_top_1ghz,setup_slack_ns,0.023627
+iotlb_top_1ghz,synth_cells,28236
+iotlb_top_1ghz,timed_endpoints,33479
+iotlb_top_1ghz,wire_length_um,885986
