@@ -582,10 +582,9 @@ reach the flop inside its setup window. The APB bridge's ``start`` raises
 the crossing's request and loads the request word, so the bridge takes its
 reset from a synchronizer of its own (``iotlb_reset_clocked``), whose second
 stage has no clear. Its output falls at the first edge in reset and rises at
-the same edge as ``iotlb_reset_sync``'s output, so the access cycle counts do
-not change. Only ``apb_pready`` takes the output that asserts at once. The synchronized core reset
-is registered again in the spine opposite each slice before it enters the
-slice. The reset is ORed into every clock-gate enable, and the slice's root
+the same edge as ``iotlb_reset_sync``'s output. Only ``apb_pready`` takes the
+output that asserts at once. The synchronized core reset is registered again
+in the spine opposite each slice before it enters the slice. The reset is ORed into every clock-gate enable, and the slice's root
 gate is open while the reset is asserted, so the reset reaches every flop.
 
 No port accepts a transfer while the logic behind it is in reset. Every ready
