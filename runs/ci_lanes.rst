@@ -203,7 +203,7 @@ all 23 checks in 884 s on an idle machine; the top's mutant draw set the time at
 Trial of the fault log ECO's bench
 ----------------------------------
 
-CI now also applies the ECO's patches and runs sign-off's lock, design and bench checks on the
+At commit 2d8c1bc CI also applied the ECO's patches and runs sign-off's lock, design and bench checks on the
 900 MHz ECO configuration (``make ci-eco-bench``), in lane 2 after the top's bench; the grades
 share the patched RTL, so one configuration serves. A trial of commit 2d8c1bc ran the same way in
 a fresh clone with an empty environment and an empty ``HOME``, while the project's own checks of
@@ -211,3 +211,15 @@ the ECO'd 900 MHz top (flat timing, clock tree, idle power) ran on the same mach
 passed in 951 s (15 minutes 51 seconds). The top's mutant draw set the time at 945 s, and lane 2
 took 855 s: the top's bench 521 s, then the ECO bench 334 s. The other lanes took 618 s (slice
 mutants), about 565 s (slice bench and the checks after it) and about 770 s (lane 5).
+
+The ECO's lane left CI with commit 08ac7d6, when the ECO went out of the build.
+
+Trial of release 1.2.1
+----------------------
+
+Lane 2 runs the APB reset race check (``make check-apb-reset-race``) after the top's bench. A
+trial of commit 8857dc0 ran in a fresh clone with an empty environment and an empty ``HOME`` on
+an idle machine, and passed all 24 checks in 816 s (13 minutes 36 seconds). The top's mutant draw
+set the time at 808 s. Lane 2 took 435 s, the top's bench 424 s and the race check 11 s; the
+slice mutants took 490 s, and lane 5 ran the placed top in 150 s and the top's early checks in
+238 s (900 MHz) and 265 s (1 GHz).

@@ -103,7 +103,8 @@ Closed:
   the same list; CI checks the list against the settings.
 - CI covers both grades: the early sign-off of the 1 GHz levels reads the
   placed layouts and slice views of the 900 MHz lane, and the top's bench
-  lane runs the APB reset race check (`runs/ci_lanes.rst`).
+  lane runs the APB reset race check. A trial of commit 8857dc0 in a fresh
+  clone passed 24 checks in 816 s (`runs/ci_lanes.rst`).
 
 Open:
 
