@@ -465,7 +465,8 @@ counts ``apb_pclk`` cycles from the setup phase to the cycle with
      - Cycles
      - Result
    * - With the crossing idle (at least one idle cycle since the previous
-       access)
+       access, or right after an access that ended because the core side
+       was not ready)
      - 5
      - As the register answers
    * - Setup phase right after the previous access's last cycle
@@ -1049,9 +1050,9 @@ reset asserts in the middle of a transfer.
 
    * - Phase when ``apb_presetn`` falls
      - Outcome of the access
-   * - Setup phase, request not yet raised (an access whose setup phase
-       directly follows the previous access raises its request at the end
-       of its first access cycle)
+   * - Setup phase, request not yet raised (an access that takes 6 cycles
+       in the access lengths under APB registers raises its request at the
+       end of its first access cycle)
      - Not performed.
    * - Request raised, up to the acknowledge
      - Performed exactly once in the core registers. The answer is
